@@ -58,8 +58,9 @@ The findings are listed in the following table.
      - serious
      - Each set has a stale vector, and a held read of a channel with no
        flush in that second returns 0. A swap is never done at the edge of a
-       flush read and moves to the next edge, and the write goes to the set
-       that was read (sections 6.2 and 6.3).
+       flush read or of its read-data register and moves to the next free
+       edge, and the write goes to the set that was read (sections 6.2 and
+       6.3).
      - ``+test=counters``: a channel that counts for two seconds and then
        stops, and the strobe in each cycle of a flush.
    * - 3

@@ -448,8 +448,8 @@ and on loss of frame, when any accumulator is nonzero.
 A word whose new context has ``flush_pending`` set, and which finds the counter
 port free in UPDATE, issues a flush of its accumulators, and its context is
 written and forwarded with the accumulators and ``flush_pending`` cleared.
-Otherwise the flush stays pending. The port is busy in the cycle after an
-accepted flush and during initialization, and free otherwise.
+Otherwise the flush stays pending. The port is busy in the two cycles after
+an accepted flush and during initialization, and free otherwise.
 
 The meaning of the four counters depends on the mode, as given in the
 following table.
@@ -470,9 +470,12 @@ There are two counter sets A and B, each a 256 x 64 single-port macro
 (address = channel, word = {c3, c2, c1, c0} of 16 bits each), and a 64-bit
 stale vector per set. ``active_sel`` selects the active set, and the other one
 is held. A flush accepted by the word in UPDATE in cycle u reads the active set
-at the edge ending u+1 and writes saturate16(old + acc) to the same set at the
-edge ending u+2, where old is taken as 0 when the stale bit of the channel is
-set. The write clears the stale bit. Counters saturate at 65,535. In one second
+at the edge ending u+1, registers the read data at the edge ending u+2, and
+writes saturate16(old + acc) to the same set at the edge ending u+3, where old
+is taken as 0 when the stale bit of the channel is set. The write clears the
+stale bit. The register between the macro's output and the sum keeps the
+macro's clock-to-output and the wires along its pin edge out of the sum's
+cycle, as the counter macro budget in section 10 assumes. Counters saturate at 65,535. In one second
 an E3 channel has at most 8 x 8,000 = 64,000 BIP-8 bit errors, so counter 1
 never saturates in E3 mode.
 
@@ -487,8 +490,9 @@ sample, 1 in the next) requests a swap. The previous-sample flop resets to 0,
 so a strobe that is high when the core leaves reset counts as an edge and
 swaps two cleared sets. The swap happens at the edge ending the cycle after the strobe sample, that
 is, when the word sampled with the strobe is in ADDR. It is never done at an
-edge at which a flush read is issued, and then happens at the next edge, which
-is free because flushes are at least two cycles apart. At a swap
+edge at which a flush read is issued or its read data is registered, and then
+happens at the next edge that is neither, at most two edges later, because
+flushes are at least three cycles apart. At a swap
 ``active_sel`` toggles and the stale vector of the new active set is set to
 all ones.
 
@@ -509,15 +513,15 @@ frame (106 us for DS3, 125 us for E3) plus the flush wait below.
 6.4 Flush wait
 --------------
 
-A word finds the port busy only when the word one cycle ahead of it accepted a
-flush. A flush is therefore never held back at two words of its channel in
-consecutive cycles, because the first of them leaves the port free for the
-second. Apart from that, the monitor sets no bound on the wait. An adversarial
-schedule that places a flushing word of another channel directly ahead of
-every word of the channel, keeping the port busy every other cycle, delays the
-flush for as long as it lasts. Under a fixed channel order the channel ahead
-flushes at most once per frame and once at loss of frame, so the flush goes
-out within two more words of the channel. While a flush waits, the
+A word finds the port busy only when one of the two words ahead of it
+accepted a flush. A flush is therefore never held back at three words of its
+channel in consecutive cycles, because the first of them leaves the port free
+for the third. Apart from that, the monitor sets no bound on the wait. An
+adversarial schedule that places a flushing word of another channel directly
+ahead of every word of the channel delays the flush for as long as it lasts.
+Under a fixed channel order each of the two channels ahead flushes at most
+once per frame and once at loss of frame, so the flush goes out within four
+more words of the channel. While a flush waits, the
 accumulators keep counting up to their maximum, and what is counted beyond it
 is lost.
 

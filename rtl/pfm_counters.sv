@@ -30,10 +30,9 @@ module pfm_counters (
 
   localparam int COUNT_BITS = pfm_pkg::COUNT_BITS;
 
-  // The flush sum runs from the macro output to the macro input in one cycle.
-  // The low bits add at the increment's width, and their carry selects the
-  // upper bits already incremented or saturated, so the long carry chain stays
-  // off the macro path.
+  // The flush sum runs from the read-data register to the macro input. The
+  // low bits add at the increment's width, and their carry selects the upper
+  // bits already incremented or saturated.
   function automatic logic [COUNT_BITS-1:0] saturate_add(
     input logic [COUNT_BITS-1:0] count,
     input logic [5:0]            increment
@@ -94,65 +93,106 @@ module pfm_counters (
     flush_read_acc3    <= flush_acc3;
   end
 
-  assign flush_ready = !flush_read && !init_active;
+
+  // ----------------------------------------------------------------- flush hold stage
+  // The read data of the active set is registered before the sum, so neither
+  // the macro's clock-to-output nor the wires along its pin edge meet the
+  // adders in one cycle. The port is busy in the two cycles after an
+  // accepted flush: the read and this stage.
+  logic       flush_hold;
+  logic       flush_hold_clk;
+  logic [5:0] hold_channel;
+  logic [5:0] hold_acc0;
+  logic [3:0] hold_acc1;
+  logic [1:0] hold_acc2;
+  logic [1:0] hold_acc3;
+  logic [1:0] hold_from;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_hold <= 1'b0;
+    end else begin
+      flush_hold <= flush_read;
+    end
+  end
+
+  assign flush_ready = !flush_read && !flush_hold && !init_active;
+
+  pfm_clock_gate u_flush_hold_gate (
+    .clk       (clk),
+    .enable    (flush_read),
+    .scan_en   (scan_en),
+    .gated_clk (flush_hold_clk)
+  );
+
+  always_ff @(posedge flush_hold_clk) begin
+    hold_channel <= flush_read_channel;
+    hold_acc0    <= flush_read_acc0;
+    hold_acc1    <= flush_read_acc1;
+    hold_acc2    <= flush_read_acc2;
+    hold_acc3    <= flush_read_acc3;
+  end
+
+  // The data comes from the active set, which is the set read one cycle
+  // earlier because no swap is taken at the read or hold edges. It is
+  // registered as a one-hot select at the read edge. A stale channel selects
+  // neither set.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_from <= '0;
+    end else begin
+      hold_from[0] <= flush_read && !active_sel && !active_stale[flush_read_channel];
+      hold_from[1] <= flush_read && active_sel && !active_stale[flush_read_channel];
+    end
+  end
 
   // ----------------------------------------------------------------- flush write stage
-  logic       flush_write;
-  logic       flush_write_clk;
-  logic [5:0] write_channel;
-  logic [5:0] write_acc0;
-  logic [3:0] write_acc1;
-  logic [1:0] write_acc2;
-  logic [1:0] write_acc3;
-  logic [1:0] write_from;
+  logic        flush_write;
+  logic        flush_write_clk;
+  logic [5:0]  write_channel;
+  logic [5:0]  write_acc0;
+  logic [3:0]  write_acc1;
+  logic [1:0]  write_acc2;
+  logic [1:0]  write_acc3;
+  logic [63:0] old_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flush_write <= 1'b0;
     end else begin
-      flush_write <= flush_read;
+      flush_write <= flush_hold;
     end
   end
 
   pfm_clock_gate u_flush_write_gate (
     .clk       (clk),
-    .enable    (flush_read),
+    .enable    (flush_hold),
     .scan_en   (scan_en),
     .gated_clk (flush_write_clk)
   );
 
   always_ff @(posedge flush_write_clk) begin
-    write_channel <= flush_read_channel;
-    write_acc0    <= flush_read_acc0;
-    write_acc1    <= flush_read_acc1;
-    write_acc2    <= flush_read_acc2;
-    write_acc3    <= flush_read_acc3;
+    write_channel <= hold_channel;
+    write_acc0    <= hold_acc0;
+    write_acc1    <= hold_acc1;
+    write_acc2    <= hold_acc2;
+    write_acc3    <= hold_acc3;
+    old_word      <= ({64{hold_from[0]}} & set0_rdata) | ({64{hold_from[1]}} & set1_rdata);
   end
 
-  // The write goes to the active set. No swap is taken at the read edge, so
-  // this is the set that was read one cycle earlier, and it is registered as
-  // a one-hot select at that edge. A stale channel and the sweep select
-  // neither set, and the sweep writes zero through the same adders with both
-  // operands cleared.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_from <= '0;
-    end else begin
-      write_from[0] <= flush_read && !active_sel && !active_stale[flush_read_channel];
-      write_from[1] <= flush_read && active_sel && !active_stale[flush_read_channel];
-    end
-  end
-
+  // The write goes to the set that was read, which is still the active set.
+  // The sweep writes zero through the same adders with both operands cleared;
+  // old_word is forced to zero then, since it holds the last flush's data.
   logic [3:0][5:0] increment;
-  logic [63:0]     old_word;
+  logic [63:0]     sum_base;
   logic [63:0]     new_word;
 
   assign increment = init_active ? '0 : {{4'd0, write_acc3}, {4'd0, write_acc2}, {2'd0, write_acc1}, write_acc0};
-  assign old_word  = ({64{write_from[0]}} & set0_rdata) | ({64{write_from[1]}} & set1_rdata);
+  assign sum_base  = init_active ? '0 : old_word;
 
   always_comb begin
     for (int k = 0; k < 4; k++)
-      new_word[16 * k +: 16] = saturate_add(old_word[16 * k +: 16], increment[k]);
+      new_word[16 * k +: 16] = saturate_add(sum_base[16 * k +: 16], increment[k]);
   end
 
   // ----------------------------------------------------------------- second swap
@@ -163,9 +203,10 @@ module pfm_counters (
 
   assign swap_request = (strobe && !strobe_last) || swap_deferred;
 
-  // A swap that falls on a flush read edge moves to the next edge, which is
-  // never a read edge because flushes are at least two cycles apart.
-  assign swap = swap_request && !flush_read;
+  // A swap that falls on a flush read or hold edge moves to the next edge
+  // that is neither, at most two edges later, because flushes are at least
+  // three cycles apart.
+  assign swap = swap_request && !flush_read && !flush_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -174,7 +215,7 @@ module pfm_counters (
       active_sel    <= 1'b0;
     end else begin
       strobe_last   <= strobe;
-      swap_deferred <= swap_request && flush_read;
+      swap_deferred <= swap_request && (flush_read || flush_hold);
       if (swap) begin
         active_sel <= !active_sel;
       end
