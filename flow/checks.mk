@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : four-state RTL and scan shift simulations
+# checks.mk : four-state and scan shift simulations of the netlist
 # ============================================================================
 
 CHECKS          := build/checks
@@ -24,24 +24,57 @@ SRAM_MODELS     := $(SRAM_VERILOG)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
 need_tool = command -v $(1) > /dev/null || { echo "$(2): FAIL $(1) not found"; exit 1; }
 need_file = for f in $(1); do test -s $$f || { echo "$(2): FAIL $$f is missing"; exit 1; }; done
 
-# ---------------------------------------------------------------- four-state RTL
-FOUR_STATE_RTL   ?= $(RTL_FILES)
-FOUR_STATE_BENCH := tests/four_state_tb.sv
+# ---------------------------------------------------------------- gate models
+# Cell models come from the Liberty so that every flop updates through a
+# nonblocking assignment. The kit's gate models have zero delays, and a flop
+# behind a clock gate would then sample its neighbour's new value. The
+# clock gate has no Liberty function, so the kit model is read for it alone.
+GATE_CELL_LIB    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+# $(call gate_models,DIR,CHECK) writes DIR/cells.v and DIR/clock_gate.v.
+define gate_models
+	@timeout $(CHECK_TIMEOUT) $(YOSYS) -q -p "read_liberty -ignore_miss_func $(GATE_CELL_LIB); write_verilog -noattr $(1)/cells.v" \
+	  > $(1)/cells.log 2>&1 || { tail -10 $(1)/cells.log; echo "$(2): FAIL cell models not written"; exit 1; }
+	@sed -n '/^module sg13g2_slgcp_1 /,/^endmodule/p' $(CELL_VERILOG)/sg13g2_stdcell.v > $(1)/clock_gate.v
+	@$(call need_file,$(1)/cells.v $(1)/clock_gate.v,$(2))
+endef
+
+# $(call db_netlist,DB,NETLIST,CHECK) writes the Verilog netlist of a database.
+define db_netlist
+	@IN_DB=$(1) OUT_NETLIST=$(2) timeout $(CHECK_TIMEOUT) \
+	  $(OPENROAD) -threads $(CHECK_THREADS) -python -exit scripts/write_netlist.py > $(2).log 2>&1 || { \
+	  tail -10 $(2).log; echo "$(3): FAIL netlist not written from $(1)"; exit 1; }
+	@$(call need_file,$(2),$(3))
+endef
+
+# ---------------------------------------------------------------- four-state netlist
+# Icarus 13 cannot compile the RTL (it stops at a packed-struct field of an
+# unpacked array element in pfm_context.sv, and rejects 75 other SystemVerilog
+# constructs), so the four-state simulation runs on the routed netlist, in
+# which every flop and gate is a four-state model. The routed database is only
+# read here and never named as a prerequisite; FOUR_STATE_DB may name another.
 FOUR_STATE_DIR   := $(CHECKS)/four_state
+FOUR_STATE_DB    ?= $(BUILD)/final.odb
+FOUR_STATE_BENCH := tests/four_state_tb.sv
+FOUR_STATE_NETLIST ?= $(FOUR_STATE_DIR)/netlist.v
 
 four_state:
 	@$(call need_tool,$(IVERILOG),four_state)
 	@$(call need_tool,$(VVP),four_state)
-	@$(call need_file,$(FOUR_STATE_RTL) $(FOUR_STATE_BENCH) $(SRAM_MODELS) \
+	@$(call need_tool,$(YOSYS),four_state)
+	@$(call need_tool,$(OPENROAD),four_state)
+	@$(call need_file,$(FOUR_STATE_DB) $(FOUR_STATE_BENCH) $(GATE_CELL_LIB) $(SRAM_MODELS) \
 	  $(CELL_VERILOG)/sg13g2_stdcell.v $(CELL_VERILOG)/sg13g2_udp.v,four_state)
 	@mkdir -p $(FOUR_STATE_DIR)
-	@rm -f $(FOUR_STATE_DIR)/sim.vvp $(FOUR_STATE_DIR)/sim.log
-	@echo "four_state: compiling $(words $(FOUR_STATE_RTL)) RTL files with Icarus"
+	@rm -f $(FOUR_STATE_DIR)/netlist.v $(FOUR_STATE_DIR)/cells.v $(FOUR_STATE_DIR)/sim.vvp $(FOUR_STATE_DIR)/sim.log
+	$(call db_netlist,$(FOUR_STATE_DB),$(FOUR_STATE_DIR)/netlist.v,four_state)
+	$(call gate_models,$(FOUR_STATE_DIR),four_state)
+	@echo "four_state: compiling $(FOUR_STATE_NETLIST) with Icarus"
 	@timeout $(CHECK_TIMEOUT) $(IVERILOG) -g2012 -DFUNCTIONAL -s four_state_tb -o $(FOUR_STATE_DIR)/sim.vvp \
-	  $(FOUR_STATE_BENCH) $(FOUR_STATE_RTL) $(SRAM_MODELS) $(CELL_VERILOG)/sg13g2_udp.v \
-	  -l $(CELL_VERILOG)/sg13g2_stdcell.v > $(FOUR_STATE_DIR)/compile.log 2>&1 || { \
+	  $(FOUR_STATE_BENCH) $(FOUR_STATE_NETLIST) $(FOUR_STATE_DIR)/cells.v $(FOUR_STATE_DIR)/clock_gate.v \
+	  $(SRAM_MODELS) $(CELL_VERILOG)/sg13g2_udp.v > $(FOUR_STATE_DIR)/compile.log 2>&1 || { \
 	  grep -v "ifnone with an edge-sensitive path" $(FOUR_STATE_DIR)/compile.log | tail -20; \
-	  echo "four_state: FAIL Icarus could not compile the RTL (log $(FOUR_STATE_DIR)/compile.log)"; exit 1; }
+	  echo "four_state: FAIL Icarus could not compile the netlist (log $(FOUR_STATE_DIR)/compile.log)"; exit 1; }
 	@timeout $(CHECK_TIMEOUT) $(VVP) -n $(FOUR_STATE_DIR)/sim.vvp > $(FOUR_STATE_DIR)/sim.log 2>&1; \
 	  status=$$?; grep "^four_state:" $(FOUR_STATE_DIR)/sim.log; \
 	  if [ $$status -eq 124 ]; then echo "four_state: FAIL simulation timed out"; exit 1; fi; \
@@ -49,18 +82,13 @@ four_state:
 	  grep -q "^four_state: PASS" $(FOUR_STATE_DIR)/sim.log || { echo "four_state: FAIL no PASS line"; exit 1; }
 
 # ---------------------------------------------------------------- scan shift
-# Cell models come from the Liberty so that every flop updates through a
-# nonblocking assignment. The kit's gate models have zero delays, and a flop
-# behind a clock gate would then sample its neighbour's new value. The
-# clock gate has no Liberty function, so the kit model is read for it alone.
-# The placed database is only read here and never named as a prerequisite,
+# The routed database is only read here and never named as a prerequisite,
 # so this target cannot start the flow's own stages.
 SHIFT_DIR        := $(CHECKS)/scan_shift
-SHIFT_DB         := $(BUILD)/detail_place.odb
+SHIFT_DB         ?= $(BUILD)/final.odb
 SHIFT_REPORT     := $(BUILD)/reports/scan_chains.rpt
 SHIFT_NETLIST    ?= $(SHIFT_DIR)/placed.v
 SHIFT_BENCH      := tests/scan_shift_tb.sv
-SHIFT_CELL_LIB   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SHIFT_CELLS      := $(SHIFT_DIR)/cells.v
 
 scan_shift:
@@ -68,18 +96,14 @@ scan_shift:
 	@$(call need_tool,$(VVP),scan_shift)
 	@$(call need_tool,$(YOSYS),scan_shift)
 	@$(call need_tool,$(OPENROAD),scan_shift)
-	@$(call need_file,$(SHIFT_DB) $(SHIFT_REPORT) $(SHIFT_BENCH) $(SHIFT_CELL_LIB) $(SRAM_MODELS) \
+	@$(call need_file,$(SHIFT_DB) $(SHIFT_REPORT) $(SHIFT_BENCH) $(GATE_CELL_LIB) $(SRAM_MODELS) \
 	  $(CELL_VERILOG)/sg13g2_stdcell.v $(CELL_VERILOG)/sg13g2_udp.v,scan_shift)
 	@mkdir -p $(SHIFT_DIR)
 	@rm -f $(SHIFT_DIR)/placed.v $(SHIFT_CELLS) $(SHIFT_DIR)/sim.vvp $(SHIFT_DIR)/sim.log
 
-	@IN_DB=$(SHIFT_DB) OUT_NETLIST=$(SHIFT_DIR)/placed.v timeout $(CHECK_TIMEOUT) \
-	  $(OPENROAD) -threads $(CHECK_THREADS) -python -exit scripts/write_netlist.py > $(SHIFT_DIR)/netlist.log 2>&1 || { \
-	  tail -10 $(SHIFT_DIR)/netlist.log; echo "scan_shift: FAIL netlist not written from $(SHIFT_DB)"; exit 1; }
-	@timeout $(CHECK_TIMEOUT) $(YOSYS) -q -p "read_liberty -ignore_miss_func $(SHIFT_CELL_LIB); write_verilog -noattr $(SHIFT_CELLS)" \
-	  > $(SHIFT_DIR)/cells.log 2>&1 || { tail -10 $(SHIFT_DIR)/cells.log; echo "scan_shift: FAIL cell models not written"; exit 1; }
-	@sed -n '/^module sg13g2_slgcp_1 /,/^endmodule/p' $(CELL_VERILOG)/sg13g2_stdcell.v > $(SHIFT_DIR)/clock_gate.v
-	@$(call need_file,$(SHIFT_NETLIST) $(SHIFT_CELLS) $(SHIFT_DIR)/clock_gate.v,scan_shift)
+	$(call db_netlist,$(SHIFT_DB),$(SHIFT_DIR)/placed.v,scan_shift)
+	$(call gate_models,$(SHIFT_DIR),scan_shift)
+	@$(call need_file,$(SHIFT_NETLIST),scan_shift)
 
 	@lengths=$$($(PYTHON) scripts/scan_chain_lengths.py $(SHIFT_REPORT)) || { \
 	  echo "scan_shift: FAIL $(SHIFT_REPORT) could not be read"; exit 1; }; \

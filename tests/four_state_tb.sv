@@ -54,7 +54,7 @@ module four_state_tb;
   task automatic report(input string name, input string value);
     failures++;
     if (failures <= 20)
-      $display("four_state: FAIL %0t ns %s = %s has X or Z", $realtime, name, value);
+      $display("four_state: FAIL at %0.1f ns %s = %s has X or Z", $realtime, name, value);
   endtask
 
   always @(negedge clk) begin
