@@ -29,6 +29,9 @@ export TOP CELL_LIB MACRO_LIBS MACRO_LEFS KIT THREADS SDC
 export FLOW_DIR  := flow
 export BUILD_DIR := $(BUILD)
 export PERIOD_PS := 8510
+# Global-routing cell size (15 tracks of 0.48 um), which the macro placement
+# follows; the global route stage checks the router's grid against it.
+export GCELL_UM  := 7.2
 
 # ---------------------------------------------------------------- stages
 # A tool's output goes to its log, and its tail is shown when it fails.

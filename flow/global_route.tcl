@@ -51,34 +51,46 @@ set_global_routing_layer_adjustment Metal5    0.15
 set_global_routing_layer_adjustment TopMetal1 1.00
 
 # ---------------------------------------------------------------- route
-# A handful of overflowing edges is left to the detailed router, which
-# resolves them locally. More than that would turn into shorts, so the stage
-# stops there, with the congestion report and the database kept. The
-# incremental routes after repair take the same allowance, or they iterate
-# without end on edges that have no capacity.
-set overflow_limit 20
-pin_access
-set summary $report_dir/global_route_summary.txt
-tee -file $summary "global_route -congestion_report_file $report_dir/congestion_global_route.rpt -allow_congestion -verbose"
-
-# The router has no query for its overflow, so it is read from the last
-# Total line of its congestion summary, and a missing line stops the stage.
-set overflow ""
-set stream [open $summary]
-foreach line [split [read $stream] \n] {
-  if {[regexp {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
-    set overflow $total
+# The macros' pin edges were placed clear of the router's cell boundaries
+# for a cell of GCELL_UM, so a different grid stops the stage.
+proc check_gcell_grid {} {
+  set block [ord::get_db_block]
+  set grid_y [[$block getGCellGrid] getGridY]
+  set step [expr {([lindex $grid_y 2] - [lindex $grid_y 1]) / double([$block getDbUnitsPerMicron])}]
+  if {abs($step - $::env(GCELL_UM)) > 0.001} {
+    error "global_route: routing cells of $step um, but the macros were placed for $::env(GCELL_UM) um"
   }
 }
-close $stream
-if {$overflow eq ""} {
-  error "global_route: no overflow total in $summary"
+
+# Detailed routing starts only from a global route without overflow. Every
+# route here, the incremental ones after repair too, prints its usage table,
+# and the stage stops with the congestion report and the database kept when
+# the last Total line shows overflow or is missing.
+proc route_checked {label args} {
+  set summary $::report_dir/global_route_$label.txt
+  tee -file $summary "global_route $args -allow_congestion -verbose \
+    -congestion_report_file $::report_dir/congestion_$label.rpt"
+  set overflow ""
+  set stream [open $summary]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
+      set overflow $total
+    }
+  }
+  close $stream
+  if {$overflow eq ""} {
+    error "global_route: no overflow total in $summary"
+  }
+  puts "global_route: $label overflow $overflow"
+  check_gcell_grid
+  if {$overflow > 0} {
+    write_db [file rootname $::env(OUT_DB)]_failed.odb
+    error "global_route: $label leaves $overflow overflowing edges"
+  }
 }
-puts "global_route: total overflow $overflow (limit $overflow_limit)"
-if {$overflow > $overflow_limit} {
-  write_db [file rootname $::env(OUT_DB)]_failed.odb
-  error "global_route: overflow $overflow over the limit of $overflow_limit"
-}
+
+pin_access
+route_checked first
 
 # ---------------------------------------------------------------- repair on routed parasitics
 estimate_parasitics -global_routing
@@ -86,7 +98,7 @@ repair_design
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair_design.rpt
+route_checked repair_design -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -verbose
@@ -94,7 +106,7 @@ repair_timing -hold -hold_margin 0.05 -verbose
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair_timing.rpt
+route_checked repair_timing -end_incremental
 
 # Timing repair takes out buffers that the first pass put on long nets, so
 # slew, capacitance and fanout are repaired once more.
@@ -103,7 +115,7 @@ repair_design
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_final.rpt
+route_checked final -end_incremental
 
 # ---------------------------------------------------------------- antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30

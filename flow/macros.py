@@ -29,6 +29,15 @@ BACK_GAP = 10.0
 KEEPOUT_PIN_SIDE = 10.0
 KEEPOUT_OTHER = 5.0
 
+# The global router's cells are GCELL um square from the die's origin. A pin
+# edge just inside a cell boundary leaves the pins in a cell that the macro
+# almost fills, whose edges then have no capacity (run 16: three overflowing
+# Metal4 edges at the counter and hunt pin edges). Each pin edge therefore
+# lies PIN_EDGE_CLEARANCE um outside a boundary, so the pins' cell lies
+# almost wholly in the channel. global_route.tcl stops if its grid differs.
+GCELL = float(os.environ["GCELL_UM"])
+PIN_EDGE_CLEARANCE = 1.0
+
 # Orientations as DEF defines them, applied to an outward edge normal.
 ORIENT_MAP = {
     "R0": lambda x, y: (x, y),
@@ -106,11 +115,29 @@ def place(inst, direction, x, y):
     site = rows[0].getSite()
     x = core.xMin() + (to_dbu(x) - core.xMin()) // site.getWidth() * site.getWidth()
     y = core.yMin() + (to_dbu(y) - core.yMin()) // site.getHeight() * site.getHeight()
+    y = clear_gcell_boundary(y, inst.getMaster().getHeight(), direction)
     inst.setOrient(orientation_facing(inst.getMaster(), direction))
     inst.setLocation(x, y)
     inst.setPlacementStatus("FIRM")
     placed.append((inst, direction))
     return inst.getBBox()
+
+
+def clear_gcell_boundary(y, height, direction):
+    """Move y by less than half a global-routing cell so that the pin edge
+    lies PIN_EDGE_CLEARANCE outside a cell boundary, staying in the core."""
+    gcell = to_dbu(GCELL)
+    clearance = to_dbu(PIN_EDGE_CLEARANCE)
+    edge = y + height if direction == "north" else y
+    target = clearance if direction == "north" else gcell - clearance
+    shift = (target - edge) % gcell
+    candidates = sorted((shift, shift - gcell), key=abs)
+    for move in candidates:
+        moved = y + move
+        moved -= moved % 5  # manufacturing grid, 0.005 um
+        if core.yMin() <= moved and moved + height <= core.yMax():
+            return moved
+    sys.exit(f"macros: no position near y {y / dbu} clears a routing cell boundary")
 
 
 def footprint(master_name, direction):

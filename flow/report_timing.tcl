@@ -24,6 +24,12 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
 report_checks -path_delay max -group_path_count 3000 -endpoint_path_count 1 \
   -slack_max 0 -digits 3 -format end > $::env(BUILD_DIR)/reports/placed_endpoints.rpt
 
+# ---------------------------------------------------------------- UPDATE loop
+# The loop ends at the context forwarding registers.
+report_checks -path_delay max -to [get_pins -hierarchical u_context.forward_*/D] \
+  -group_path_count 5 -endpoint_path_count 1 -digits 3 -format end \
+  > $::env(BUILD_DIR)/reports/update_loop.rpt
+
 # ---------------------------------------------------------------- congestion
 # Global routing with the layers and adjustments that the routing stage uses,
 # for the overflow figure only; the database is not written. The router
