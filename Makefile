@@ -80,7 +80,7 @@ INPUTS_scan         = $(PINS_DB) flow/scan_replace.py
 INPUTS_pdn          = $(SCAN_DB) flow/common.tcl flow/pdn.tcl
 INPUTS_global_place = $(PDN_DB) $(SDC) flow/common.tcl flow/global_place.tcl flow/scan_stitch.py
 INPUTS_detail_place = $(GLOBAL_DB) $(SDC) flow/common.tcl flow/detail_place.tcl
-INPUTS_report       = $(DETAIL_DB) $(SDC) flow/common.tcl flow/report_timing.tcl
+INPUTS_report       = $(DETAIL_DB) $(SDC) flow/common.tcl flow/route_layers.tcl flow/report_timing.tcl
 
 $(SYNTH_V): $(BUILD)/synth.sha
 	RTL_FILES="$(RTL_FILES)" SYNTH_NETLIST=$@ SYNTH_REPORT=$(BUILD)/reports/synth_cells.rpt \

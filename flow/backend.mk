@@ -49,7 +49,7 @@ views:        $(VIEW_FILES)
 
 # ---------------------------------------------------------------- stage inputs
 INPUTS_cts          = $(DETAIL_DB) $(SDC) flow/common.tcl flow/cts.tcl
-INPUTS_global_route = $(CTS_DB) $(SDC) flow/common.tcl flow/global_route.tcl
+INPUTS_global_route = $(CTS_DB) $(SDC) flow/common.tcl flow/route_layers.tcl flow/global_route.tcl
 INPUTS_detail_route = $(GROUTE_DB) $(SDC) flow/common.tcl flow/detail_route.tcl
 INPUTS_finish       = $(DROUTE_DB) $(SDC) flow/common.tcl flow/finish.tcl
 INPUTS_gds          = $(FINAL_DB) flow/gds.py

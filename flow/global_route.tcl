@@ -33,22 +33,7 @@ set_dont_use {sg13g2_buf_1 sg13g2_inv_1 sg13g2_dlygate4sd1_1 sg13g2_lgcp_1 sg13g
 
 set report_dir $::env(REPORT_DIR)
 
-# ---------------------------------------------------------------- layers
-# Signals and clocks stay on Metal2 to Metal5, and the floorplan already put
-# every routing layer on the cells' 0.48 x 0.42 um grid. Metal2 carries most
-# pin access, so it keeps the most room.
-#
-# The global router blocks the top layer of its range over a macro whose
-# obstruction reaches the layer below, which with Metal5 on top closed Metal5
-# over every SRAM and left the crossing buses no way through. TopMetal1 is
-# therefore put in the range with no capacity at all, so Metal5 stays open
-# and no signal is routed above it.
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set_global_routing_layer_adjustment Metal2    0.65
-set_global_routing_layer_adjustment Metal3    0.50
-set_global_routing_layer_adjustment Metal4    0.15
-set_global_routing_layer_adjustment Metal5    0.15
-set_global_routing_layer_adjustment TopMetal1 1.00
+source $::env(FLOW_DIR)/route_layers.tcl
 
 # ---------------------------------------------------------------- route
 # The macros' pin edges were placed clear of the router's cell boundaries
@@ -62,10 +47,8 @@ proc check_gcell_grid {} {
   }
 }
 
-# Detailed routing starts only from a global route without overflow. Every
-# route here, the incremental ones after repair too, prints its usage table,
-# and the stage stops with the congestion report and the database kept when
-# the last Total line shows overflow or is missing.
+# Every route prints its usage table, and its overflow is read from the last
+# Total line. A missing line stops the stage.
 proc route_checked {label args} {
   set summary $::report_dir/global_route_$label.txt
   tee -file $summary "global_route $args -allow_congestion -verbose \
@@ -82,7 +65,14 @@ proc route_checked {label args} {
     error "global_route: no overflow total in $summary"
   }
   puts "global_route: $label overflow $overflow"
-  check_gcell_grid
+  return $overflow
+}
+
+# Detailed routing starts only from a global route without overflow, so the
+# first route and the full route after repair stop the stage on any, with
+# the congestion report and the database kept. The incremental routes after
+# each repair may leave a few edges, which the full route clears.
+proc require_no_overflow {label overflow} {
   if {$overflow > 0} {
     write_db [file rootname $::env(OUT_DB)]_failed.odb
     error "global_route: $label leaves $overflow overflowing edges"
@@ -90,7 +80,9 @@ proc route_checked {label args} {
 }
 
 pin_access
-route_checked first
+set overflow [route_checked first]
+check_gcell_grid
+require_no_overflow first $overflow
 
 # ---------------------------------------------------------------- repair on routed parasitics
 estimate_parasitics -global_routing
@@ -120,6 +112,12 @@ route_checked final -end_incremental
 # ---------------------------------------------------------------- antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
+
+# ---------------------------------------------------------------- full route
+# Run 17: the incremental route after the first repair left one Metal4 edge
+# over capacity, so every net is routed afresh once the cells are final.
+set overflow [route_checked full]
+require_no_overflow full $overflow
 check_antennas -report_file $report_dir/antenna_global_route.rpt
 
 # ---------------------------------------------------------------- report

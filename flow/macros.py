@@ -124,14 +124,16 @@ def place(inst, direction, x, y):
 
 
 def clear_gcell_boundary(y, height, direction):
-    """Move y by less than half a global-routing cell so that the pin edge
-    lies PIN_EDGE_CLEARANCE outside a cell boundary, staying in the core."""
+    """Move y by less than one global-routing cell so that the pin edge lies
+    PIN_EDGE_CLEARANCE outside a cell boundary, staying in the core. The
+    move is away from the channel that the pins face where the core allows,
+    so that no channel comes out narrower than planned (run 17)."""
     gcell = to_dbu(GCELL)
     clearance = to_dbu(PIN_EDGE_CLEARANCE)
     edge = y + height if direction == "north" else y
     target = clearance if direction == "north" else gcell - clearance
     shift = (target - edge) % gcell
-    candidates = sorted((shift, shift - gcell), key=abs)
+    candidates = (shift - gcell, shift) if direction == "north" else (shift, shift - gcell)
     for move in candidates:
         moved = y + move
         moved -= moved % 5  # manufacturing grid, 0.005 um

@@ -32,15 +32,7 @@ report_checks -path_delay max -to [get_pins -hierarchical u_context.forward_*/D]
 
 # ---------------------------------------------------------------- congestion
 # Global routing with the layers and adjustments that the routing stage uses,
-# for the overflow figure only; the database is not written. The router
-# closes the top layer of its range over a macro that obstructs the layer
-# below, so TopMetal1 joins the range with no capacity to keep Metal5 open
-# over the SRAMs while no signal goes above it.
-set_routing_layers -signal Metal2-TopMetal1
-set_global_routing_layer_adjustment Metal2    0.65
-set_global_routing_layer_adjustment Metal3    0.50
-set_global_routing_layer_adjustment Metal4    0.15
-set_global_routing_layer_adjustment Metal5    0.15
-set_global_routing_layer_adjustment TopMetal1 1.00
+# for the overflow figure only; the database is not written.
+source $::env(FLOW_DIR)/route_layers.tcl
 set congestion $::env(BUILD_DIR)/reports/congestion.rpt
 tee -file $report -append "global_route -congestion_report_file $congestion -allow_congestion -verbose"
