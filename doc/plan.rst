@@ -480,7 +480,11 @@ an E3 channel has at most 8 x 8,000 = 64,000 BIP-8 bit errors, so counter 1
 never saturates in E3 mode.
 
 Register reads of counters read the held set. A channel whose stale bit in the
-held set is set reads 0, because it had no flush in that second.
+held set is set reads 0, because it had no flush in that second. The held
+set's whole word is registered beside the macro pins at the edge after the
+macro read, and the field is selected into the response one cycle later, so
+that no path runs from the macro's output across its pin edge to a flop in
+one cycle.
 
 6.3 Strobe and swap
 -------------------

@@ -244,23 +244,34 @@ module pfm_counters (
   end
 
   // ----------------------------------------------------------------- held set reads
+  // The held set's word is registered beside the macro pins first, and the
+  // field is selected from those flops in the next cycle, so the macro's
+  // clock-to-output and the select across its 784 um pin edge fall in
+  // different cycles.
   logic            read_pending;
+  logic            read_capture;
   logic [1:0][3:0] read_select;
+  logic [1:0]      read_set;
+  logic [3:0]      read_field;
+  logic            read_word_clk;
+  logic [63:0]     read_word;
   logic            read_data_clk;
   logic [15:0]     read_value;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
+      read_capture <= 1'b0;
       read_done    <= 1'b0;
     end else begin
       read_pending <= read_valid;
-      read_done    <= read_pending;
+      read_capture <= read_pending;
+      read_done    <= read_capture;
     end
   end
 
   // The held set and the field are registered as one select over both sets'
-  // fields, none for a stale channel, so the macro data passes one AND-OR.
+  // fields, none for a stale channel.
   always_ff @(posedge clk) begin
     if (read_valid) begin
       for (int f = 0; f < 4; f++) begin
@@ -270,16 +281,34 @@ module pfm_counters (
     end
   end
 
+  assign read_set[0] = |read_select[0];
+  assign read_set[1] = |read_select[1];
+
+  always_comb begin
+    for (int f = 0; f < 4; f++)
+      read_field[f] = read_select[0][f] | read_select[1][f];
+  end
+
+  pfm_clock_gate u_read_word_gate (
+    .clk       (clk),
+    .enable    (read_pending),
+    .scan_en   (scan_en),
+    .gated_clk (read_word_clk)
+  );
+
+  always_ff @(posedge read_word_clk) begin
+    read_word <= ({64{read_set[0]}} & set0_rdata) | ({64{read_set[1]}} & set1_rdata);
+  end
+
   always_comb begin
     read_value = '0;
     for (int f = 0; f < 4; f++)
-      read_value = read_value | ({16{read_select[0][f]}} & set0_rdata[16 * f +: 16])
-                              | ({16{read_select[1][f]}} & set1_rdata[16 * f +: 16]);
+      read_value = read_value | ({16{read_field[f]}} & read_word[16 * f +: 16]);
   end
 
   pfm_clock_gate u_read_data_gate (
     .clk       (clk),
-    .enable    (read_pending),
+    .enable    (read_capture),
     .scan_en   (scan_en),
     .gated_clk (read_data_clk)
   );
