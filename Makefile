@@ -146,7 +146,7 @@ ci:
 
 # The whole sign-off run reads the routed database, the GDS and the netlist
 # that synthesis wrote. The floorplan check runs on the placed design too.
-signoff: $$(FINAL_GDS) $(PLACED_RPT)
+signoff: $$(FINAL_GDS) $(PLACED_RPT) $$(VIEW_FILES)
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(DETAIL_DB)
 	$(MAKE) --no-print-directory scan_shift
 	$(MAKE) --no-print-directory four_state

@@ -31,6 +31,7 @@ KLAYOUT     ?= klayout
 CTS_DB      := $(BUILD)/cts.odb
 GROUTE_DB   := $(BUILD)/global_route.odb
 DROUTE_DB   := $(BUILD)/detail_route.odb
+ECO_DB      := $(BUILD)/timing_eco.odb
 FINAL_DB    := $(BUILD)/final.odb
 FINAL_GDS   := $(BUILD)/final.gds
 VIEWS_DIR   := $(BUILD)/views
@@ -38,20 +39,24 @@ VIEW_FILES  := $(foreach c,slow typ fast,$(VIEWS_DIR)/$(TOP)_$(c).lib $(VIEWS_DI
                $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).gds \
                $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
 
-.PHONY: cts global_route detail_route finish gds views
+.PHONY: cts global_route detail_route timing_eco finish gds views
 
 cts:          $(CTS_DB)
 global_route: $(GROUTE_DB)
 detail_route: $(DROUTE_DB)
+timing_eco:   $(ECO_DB)
 finish:       $(FINAL_DB)
 gds:          $(FINAL_GDS)
 views:        $(VIEW_FILES)
 
 # ---------------------------------------------------------------- stage inputs
-INPUTS_cts          = $(DETAIL_DB) $(SDC) flow/common.tcl flow/cts.tcl
-INPUTS_global_route = $(CTS_DB) $(SDC) flow/common.tcl flow/route_layers.tcl flow/global_route.tcl
-INPUTS_detail_route = $(GROUTE_DB) $(SDC) flow/common.tcl flow/detail_route.tcl
-INPUTS_finish       = $(DROUTE_DB) $(SDC) flow/common.tcl flow/finish.tcl
+INPUTS_cts          = $(DETAIL_DB) $(SDC) flow/common.tcl flow/corners.tcl flow/cts.tcl
+INPUTS_global_route = $(CTS_DB) $(SDC) flow/common.tcl flow/corners.tcl flow/route_layers.tcl \
+                      flow/route_checks.tcl flow/global_route.tcl
+INPUTS_detail_route = $(GROUTE_DB) $(SDC) flow/common.tcl flow/corners.tcl flow/detail_route.tcl
+INPUTS_timing_eco   = $(DROUTE_DB) $(SDC) flow/common.tcl flow/corners.tcl flow/route_layers.tcl \
+                      flow/route_checks.tcl flow/timing_eco.tcl
+INPUTS_finish       = $(ECO_DB) $(SDC) flow/common.tcl flow/finish.tcl
 INPUTS_gds          = $(FINAL_DB) flow/gds.py
 INPUTS_views        = $(FINAL_DB) flow/backend.mk constraints/func.sdc constraints/shift.sdc flow/common.tcl flow/finish.tcl
 
@@ -68,8 +73,14 @@ $(DROUTE_DB): $(BUILD)/detail_route.sha
 	IN_DB=$(GROUTE_DB) OUT_DB=$@ REPORT_DIR=$(BUILD)/reports \
 	  $(call run,$(OPENROAD) -no_init -exit flow/detail_route.tcl,$(BUILD)/logs/detail_route.log)
 
+# Setup and hold misses left after routing are repaired on the routed
+# database with extracted parasitics, and only the changed nets rerouted.
+$(ECO_DB): $(BUILD)/timing_eco.sha
+	IN_DB=$(DROUTE_DB) OUT_DB=$@ REPORT_DIR=$(BUILD)/reports RCX=$(RCX) SCRATCH_DIR=$(SCRATCH) \
+	  $(call run,$(OPENROAD) -no_init -exit flow/timing_eco.tcl,$(BUILD)/logs/timing_eco.log)
+
 $(FINAL_DB): $(BUILD)/finish.sha
-	IN_DB=$(DROUTE_DB) OUT_DB=$@ OUT_DEF=$(BUILD)/final.def OUT_NETLIST=$(BUILD)/final.v \
+	IN_DB=$(ECO_DB) OUT_DB=$@ OUT_DEF=$(BUILD)/final.def OUT_NETLIST=$(BUILD)/final.v \
 	  REPORT_DIR=$(BUILD)/reports \
 	  $(call run,$(OPENROAD) -no_init -exit flow/finish.tcl,$(BUILD)/logs/finish.log)
 

@@ -2,28 +2,7 @@
 # cts.tcl : clock trees, macro clock lead and timing repair
 # ============================================================================
 
-set_thread_count $::env(THREADS)
-
-# ---------------------------------------------------------------- views
-# Repair sees setup at the slow corner and hold at the fast one together.
-define_corners slow fast
-foreach lib [list $::env(CELL_LIB) {*}$::env(MACRO_LIBS)] {
-  read_liberty -corner slow $lib
-}
-foreach lib [list $::env(FAST_CELL_LIB) {*}$::env(FAST_MACRO_LIBS)] {
-  read_liberty -corner fast $lib
-}
-read_db $::env(IN_DB)
-
-# The flow's common settings load the libraries without corners, so only
-# their parasitic and layer lines are taken from them.
-set common [open $::env(FLOW_DIR)/common.tcl]
-foreach line [split [read $common] "\n"] {
-  if {[regexp {^(set_layer_rc|set_wire_rc|set signal_layers) } $line]} {
-    eval $line
-  }
-}
-close $common
+source $::env(FLOW_DIR)/corners.tcl
 
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]

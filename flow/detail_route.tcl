@@ -2,27 +2,7 @@
 # detail_route.tcl : detailed routing and post-route antenna repair
 # ============================================================================
 
-set_thread_count $::env(THREADS)
-
-# ---------------------------------------------------------------- views
-define_corners slow fast
-foreach lib [list $::env(CELL_LIB) {*}$::env(MACRO_LIBS)] {
-  read_liberty -corner slow $lib
-}
-foreach lib [list $::env(FAST_CELL_LIB) {*}$::env(FAST_MACRO_LIBS)] {
-  read_liberty -corner fast $lib
-}
-read_db $::env(IN_DB)
-
-# The flow's common settings load the libraries without corners, so only
-# their parasitic and layer lines are taken from them.
-set common [open $::env(FLOW_DIR)/common.tcl]
-foreach line [split [read $common] "\n"] {
-  if {[regexp {^(set_layer_rc|set_wire_rc|set signal_layers) } $line]} {
-    eval $line
-  }
-}
-close $common
+source $::env(FLOW_DIR)/corners.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -35,7 +15,7 @@ if {![grt::have_routes]} {
   error "detail_route: the database holds no global routes"
 }
 # The detailed router keeps to Metal5 at the top. TopMetal1 was in the global
-# router's range only to keep Metal5 open over the macros.
+# router's range only with no capacity.
 set_routing_layers -signal $signal_layers -clock $signal_layers
 detailed_route \
   -output_drc           $report_dir/detail_route_drc.rpt \

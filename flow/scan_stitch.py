@@ -12,6 +12,7 @@ CORE_CHAINS = 7
 PORT_CHAIN = 7
 BAND_HEIGHT_UM = 40.0
 TIE_CELLS = ("sg13g2_tiehi", "sg13g2_tielo")
+CLOCK_GATES = ("sg13g2_slgcp_1", "sg13g2_lgcp_1")
 
 tech = Tech()
 design = Design(tech)
@@ -98,15 +99,34 @@ for k in range(CORE_CHAINS):
     chains.append(core_flops[low:high])
 chains.append(port_flops)
 
+# ---------------------------------------------------------------- chain ends
+# The last flop drives scan_out, whose budget counts from the mean clock
+# arrival, so it must take its clock straight from the tree. A flop behind a
+# clock gate arrived 0.8 ns late there (run 17).
+def gated(flop):
+    net = flop.findITerm("CLK").getNet()
+    for _ in range(64):
+        iterm, _ = driver(net)
+        if iterm is None:
+            return False
+        inst = iterm.getInst()
+        if inst.getMaster().getName() in CLOCK_GATES:
+            return True
+        net = inst.findITerm("A").getNet() if inst.findITerm("A") is not None else None
+        if net is None:
+            return False
+    return True
+
+
 for k, chain in enumerate(chains):
     if not chain:
         sys.exit(f"scan_stitch: chain {k} is empty")
     for n in range(len(chain) - 1, -1, -1):
-        if not first_stage(chain[n]):
+        if not first_stage(chain[n]) and not gated(chain[n]):
             chain.append(chain.pop(n))
             break
     else:
-        sys.exit(f"scan_stitch: chain {k} holds only synchronizer first stages")
+        sys.exit(f"scan_stitch: chain {k} has no ungated flop that is not a synchronizer first stage")
 
 
 # ---------------------------------------------------------------- stitching

@@ -6,10 +6,14 @@ include = "signoff/pfm.limits.toml"
 design  = "design.json"
 patience = 4
 
+# make's build folder; another build is judged with -D build=FOLDER
+[vars]
+build = "build/pfm"
+
 [files]
-synth = "build/pfm/synth.v"
-odb   = "build/pfm/final.odb"
-gds   = "build/pfm/final.gds"
+synth = "$build/synth.v"
+odb   = "$build/final.odb"
+gds   = "$build/final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]

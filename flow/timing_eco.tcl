@@ -1,0 +1,167 @@
+# ============================================================================
+# timing_eco.tcl : setup and hold repair on the routed database
+# ============================================================================
+
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/route_checks.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+# Release B withdraws buf_1, inv_1 and dlygate4sd1_1, so repair leaves them out too.
+set_dont_use {sg13g2_buf_1 sg13g2_inv_1 sg13g2_dlygate4sd1_1 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+set block [ord::get_db_block]
+set report_dir $::env(REPORT_DIR)
+source $::env(FLOW_DIR)/route_layers.tcl
+
+# ---------------------------------------------------------------- extracted parasitics
+# The kit's pattern rules are nominal, and sign-off takes their capacitance
+# times 1.12 at the slow corner and 0.88 at the fast one, so repair does too.
+proc extract_corners {label} {
+  extract_parasitics -ext_model_file $::env(RCX)
+  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+  write_spef $::env(SCRATCH_DIR)/${label}_slow.spef
+  adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+  write_spef $::env(SCRATCH_DIR)/${label}_fast.spef
+  read_spef -corner slow $::env(SCRATCH_DIR)/${label}_slow.spef
+  read_spef -corner fast $::env(SCRATCH_DIR)/${label}_fast.spef
+}
+
+proc report_slack {label} {
+  puts "timing_eco: $label"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $::report_dir/eco_${label}_electrical.rpt
+}
+
+define_process_corner -ext_model_index 0 $::env(RCX)
+extract_corners before
+report_slack before
+
+# The repair's buffering follows global routes, which must match the routed
+# nets, so every net is routed globally afresh; the detailed wires stay.
+pin_access
+set overflow [route_checked eco_base]
+
+# ---------------------------------------------------------------- connectivity before
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                         [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set before [net_signatures]
+
+# ---------------------------------------------------------------- repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
+
+# Only new and resized cells move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters_before $name]} {
+    continue
+  }
+  if {[dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "timing_eco: [expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added,\
+  [expr {[dict size $masters_before] - [llength $locked]}] added or resized in all"
+
+# ---------------------------------------------------------------- reroute changed nets
+set after [net_signatures]
+set changed 0
+dict for {name signature} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $signature} {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+# Signal nets that detailed routing left with a marker are routed afresh too.
+set marked {}
+if {[file exists $report_dir/detail_route_drc.rpt]} {
+  set drc [open $report_dir/detail_route_drc.rpt]
+  foreach {- name} [regexp -all -inline {net:(\S+)} [read $drc]] {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $name ni $marked} {
+      lappend marked $name
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  close $drc
+}
+puts "timing_eco: $changed nets changed by repair, [llength $marked] with router markers, rerouted"
+
+set overflow [route_checked eco -end_incremental]
+require_no_overflow eco $overflow
+
+set_routing_layers -signal $signal_layers -clock $signal_layers
+detailed_route \
+  -output_drc           $report_dir/eco_route_drc.rpt \
+  -verbose              1
+
+# ---------------------------------------------------------------- antennas
+set round 0
+while {[check_antennas -report_file $report_dir/antenna_eco.rpt] && $round < 2} {
+  repair_antennas sg13g2_antennanp -iterations 5
+  detailed_route \
+    -output_drc           $report_dir/eco_route_drc.rpt \
+    -verbose              1
+  incr round
+}
+
+# ---------------------------------------------------------------- report
+if {![design_is_routed]} {
+  error "timing_eco: some nets are not routed"
+}
+set markers 0
+if {[file exists $report_dir/eco_route_drc.rpt]} {
+  set drc [open $report_dir/eco_route_drc.rpt]
+  set markers [regexp -all -line {^violation type:} [read $drc]]
+  close $drc
+}
+puts "timing_eco: $markers router violations"
+
+extract_corners after
+report_slack after
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 3 > $report_dir/eco_setup.rpt
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 3 > $report_dir/eco_hold.rpt
+
+write_db $::env(OUT_DB)
