@@ -5,11 +5,13 @@
 # ---------------------------------------------------------------- layers
 # Signals and clocks stay on Metal2 to Metal5, and the floorplan already put
 # every routing layer on the cells' 0.48 x 0.42 um grid. Metal2 carries most
-# pin access, so it keeps the most room. TopMetal1 is in the range only with
-# no capacity, so that the router's own rule for the top layer of its range
-# does not decide Metal5 over the macros, and no signal is routed above it.
+# pin access, so the global router gets only 40% of its tracks. At 35% one
+# Metal2 edge at the mouth of a hunt channel stayed over capacity (run 18).
+# TopMetal1 is in the range only with no capacity, so that the router's own
+# rule for the top layer of its range does not decide Metal5 over the macros,
+# and no signal is routed above it.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set_global_routing_layer_adjustment Metal2    0.65
+set_global_routing_layer_adjustment Metal2    0.60
 set_global_routing_layer_adjustment Metal3    0.50
 set_global_routing_layer_adjustment Metal4    0.15
 set_global_routing_layer_adjustment Metal5    0.15

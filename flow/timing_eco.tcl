@@ -42,37 +42,15 @@ define_process_corner -ext_model_index 0 $::env(RCX)
 extract_corners before
 report_slack before
 
-# The repair's buffering follows global routes, which must match the routed
-# nets, so every net is routed globally afresh; the detailed wires stay.
+# The repair's buffering follows global routes, which must match the placed
+# cells, so every net is first routed globally afresh.
 pin_access
 set overflow [route_checked eco_base]
-
-# ---------------------------------------------------------------- connectivity before
-proc net_signatures {} {
-  set signatures [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-                         [$inst getLocation] [$inst getOrient]]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [$bterm getName]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
 
 set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
-set before [net_signatures]
 
 # ---------------------------------------------------------------- repair
 global_route -start_incremental
@@ -99,35 +77,19 @@ foreach inst $locked {
 puts "timing_eco: [expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added,\
   [expr {[dict size $masters_before] - [llength $locked]}] added or resized in all"
 
-# ---------------------------------------------------------------- reroute changed nets
-set after [net_signatures]
-set changed 0
-dict for {name signature} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $signature} {
+# ---------------------------------------------------------------- reroute
+# The detailed router stops on the wires it wrote at off-grid macro pins when
+# it reads them back (DRT-1010 in run 17), so every signal net is routed
+# afresh on the updated guides, which takes about 5 minutes.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr changed
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
 }
-# Signal nets that detailed routing left with a marker are routed afresh too.
-set marked {}
-if {[file exists $report_dir/detail_route_drc.rpt]} {
-  set drc [open $report_dir/detail_route_drc.rpt]
-  foreach {- name} [regexp -all -inline {net:(\S+)} [read $drc]] {
-    set net [$block findNet [string map {\\ {}} $name]]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $name ni $marked} {
-      lappend marked $name
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  close $drc
-}
-puts "timing_eco: $changed nets changed by repair, [llength $marked] with router markers, rerouted"
+puts "timing_eco: $rerouted nets routed afresh"
 
 set overflow [route_checked eco -end_incremental]
 require_no_overflow eco $overflow

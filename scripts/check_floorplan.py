@@ -17,6 +17,9 @@ ASPECT_TOLERANCE = 0.005
 KEEPOUT_MIN_UM = 5.0
 KEEPOUT_PIN_SIDE_MIN_UM = 10.0
 CHANNEL_TOLERANCE_UM = 4.0
+# Each macro of a pair may move away from its channel by up to one global
+# routing cell, to clear the cell boundaries at its pin edge.
+GCELL_UM = 7.2
 CHANNEL_MOUTH_UM = 50.0
 WITHDRAWN_CELLS = ("sg13g2_buf_1", "sg13g2_inv_1", "sg13g2_dlygate4sd1_1")
 WITHDRAWN_SHARE_MAX = 0.08
@@ -207,8 +210,11 @@ def check_macros():
                 continue
             if side == "north":
                 pairs += 1
-                check(abs(um(channel) - plan["channel"]) <= CHANNEL_TOLERANCE_UM,
-                      f"channel above {inst.getName()} is {um(channel):.2f} um, plan {plan['channel']:.0f} um")
+                low = plan["channel"] - CHANNEL_TOLERANCE_UM
+                high = plan["channel"] + CHANNEL_TOLERANCE_UM + 2 * GCELL_UM
+                check(low <= um(channel) <= high,
+                      f"channel above {inst.getName()} is {um(channel):.2f} um, plan {plan['channel']:.0f} um "
+                      f"({low:.1f} to {high:.1f})")
                 check_channel(inst, partner, soft)
         check(pairs == plan["pairs"], f"{master} stands in {pairs} facing pairs, plan {plan['pairs']}")
 
