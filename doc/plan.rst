@@ -678,7 +678,12 @@ the hunt banks, the context banks and the counter sets.
 
 The place of each macro is given in the following table. The macros sit in
 their wrappers as instance ``u_macro``, and each position is snapped down to
-the row and site grid.
+the row and site grid. Each macro then moves by less than one 7.2 um global
+routing cell, away from its channel where the core allows, so that its pin
+edge lies 1 um outside a cell boundary. A pin edge just inside a boundary
+left the pins in a routing cell that the macro almost filled, whose edges
+had no capacity (runs 16 and 17). The hunt channels come out 84.4 um wide,
+the context channel 70 um and the counter channel 98.8 um.
 
 =================== ====== ======== ===============================================
 Macro               Orient Pins     Place
@@ -730,10 +735,13 @@ In the planned core, the band between the hunt and the context blocks is
 580 um wide, the hunt block leaves about 350 um below it, and the counter
 pair and the context block are about 290 um apart. Every macro has a hard
 placement keep-out of 10 um on its pin edge, for pin access, and 5 um on
-the other edges, clipped to the core. A soft blockage over each channel keeps
-global placement out of it, while tie cells and repair buffers may still go
-there. Without it the placer filled the channels and global routing
-overflowed at their mouths. The logic band is what is left, about 1.41 mm2,
+the other edges, clipped to the core. A soft blockage over each hunt and
+context channel keeps global placement out of it, while tie cells and repair
+buffers may still go there. Without it the placer filled the channels and
+global routing overflowed at their mouths. The counter channel has none, so
+that the flops that capture both sets' read data and the flush sum stand
+beside the pins they serve. Kept out of it, they stood up to 400 um from the
+far pins and missed setup by 1.8 ns after routing (run 19). The logic band is what is left, about 1.41 mm2,
 in which the estimated cells fill about 34%.
 
 The counter channel opens only to the west, so a driver north of the counter
@@ -766,7 +774,10 @@ to 50 um. Run 08 found that the global router closes Metal5 over a macro
 while Metal5 is the top layer of its range, so every bus planned across a
 macro had to go round it. The routing stages now add TopMetal1 at zero
 capacity to keep Metal5 open, and with that the first arrangement routed
-without overflow after the clock tree (runs 08 and 13).
+without overflow after the clock tree (runs 08 and 13). In the facing pairs
+no bus crosses a macro, and global routing gives Metal5 over the macros no
+capacity at all, because nets routed there came down to the pin rows through
+Metal4 that the macro blocks and overflowed (run 17).
 
 Timing then decided. The first arrangement spread seven read buses along
 about 1,500 um of one edge, while the facing pairs put the loop logic
@@ -829,7 +840,7 @@ The rails run parallel to Metal5, so they reach TopMetal1 by via stacks,
 which sit on the rails and leave the east-west tracks of a channel free
 except at the rail heights. Over each macro, Metal5 straps cross its
 north-south Metal4 supply pins and TopMetal1 joins them. One pair every
-40 um leaves nine tenths of Metal5 over the macros to the signals. Macro pins
+40 um. Signals do not use Metal5 over the macros (section 9.4). Macro pins
 ``VDD!`` and ``VDDARRAY!`` connect to ``VDD`` and ``VSS!`` to ``VSS``.
 
 Signals use Metal1 to Metal5 only, and TopMetal2 is left to the chip. Static

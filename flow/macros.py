@@ -186,7 +186,9 @@ counter_width, counter_height = footprint(COUNTER, "north")
 counter_x = (core.xMax() - counter_width) / dbu
 lower_box = place(counters[0], "north", counter_x, core.yMin() / dbu)
 upper_box = place(counters[1], "south", counter_x, lower_box.yMax() / dbu + COUNTER_CHANNEL)
-channels.append((lower_box.xMin(), lower_box.yMax(), lower_box.xMax(), upper_box.yMin()))
+# The counter channel keeps no soft blockage: the flops that capture both
+# sets' read data and the flush sum belong beside the pins they serve, and
+# kept out of it they stood up to 400 um from the far pins (run 19).
 
 # ---------------------------------------------------------------- keep-outs
 # Hard placement blockages around each macro, wider on the pin edge for pin

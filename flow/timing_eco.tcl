@@ -17,30 +17,10 @@ set report_dir $::env(REPORT_DIR)
 source $::env(FLOW_DIR)/route_layers.tcl
 
 # ---------------------------------------------------------------- extracted parasitics
-# The kit's pattern rules are nominal, and sign-off takes their capacitance
-# times 1.12 at the slow corner and 0.88 at the fast one, so repair does too.
-proc extract_corners {label} {
-  extract_parasitics -ext_model_file $::env(RCX)
-  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-  write_spef $::env(SCRATCH_DIR)/${label}_slow.spef
-  adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
-  write_spef $::env(SCRATCH_DIR)/${label}_fast.spef
-  read_spef -corner slow $::env(SCRATCH_DIR)/${label}_slow.spef
-  read_spef -corner fast $::env(SCRATCH_DIR)/${label}_fast.spef
-}
-
-proc report_slack {label} {
-  puts "timing_eco: $label"
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-  report_tns -digits 3
-  report_check_types -max_slew -max_capacitance -max_fanout -violators \
-    > $::report_dir/eco_${label}_electrical.rpt
-}
-
+source $::env(FLOW_DIR)/extract.tcl
 define_process_corner -ext_model_index 0 $::env(RCX)
 extract_corners before
-report_slack before
+report_slack timing_eco before
 
 # The repair's buffering follows global routes, which must match the placed
 # cells, so every net is first routed globally afresh.
@@ -94,36 +74,14 @@ puts "timing_eco: $rerouted nets routed afresh"
 set overflow [route_checked eco -end_incremental]
 require_no_overflow eco $overflow
 
+# Diodes go in on the global routes here, since a repair after detailed
+# routing in this session stopped the tool in the global router (run 19).
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+
 set_routing_layers -signal $signal_layers -clock $signal_layers
 detailed_route \
   -output_drc           $report_dir/eco_route_drc.rpt \
   -verbose              1
-
-# ---------------------------------------------------------------- antennas
-set round 0
-while {[check_antennas -report_file $report_dir/antenna_eco.rpt] && $round < 2} {
-  repair_antennas sg13g2_antennanp -iterations 5
-  detailed_route \
-    -output_drc           $report_dir/eco_route_drc.rpt \
-    -verbose              1
-  incr round
-}
-
-# ---------------------------------------------------------------- report
-if {![design_is_routed]} {
-  error "timing_eco: some nets are not routed"
-}
-set markers 0
-if {[file exists $report_dir/eco_route_drc.rpt]} {
-  set drc [open $report_dir/eco_route_drc.rpt]
-  set markers [regexp -all -line {^violation type:} [read $drc]]
-  close $drc
-}
-puts "timing_eco: $markers router violations"
-
-extract_corners after
-report_slack after
-report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 3 > $report_dir/eco_setup.rpt
-report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 3 > $report_dir/eco_hold.rpt
 
 write_db $::env(OUT_DB)

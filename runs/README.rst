@@ -13,8 +13,9 @@ flow's layer adjustments, and area is the standard-cell and macro area that
 report_design_area gives. Up to run 12 the placed report routed with Metal5
 as the top layer, which the router closes over the SRAMs (run 08), so those
 overflow figures overstate the congestion over the macros. From run 14 the
-report routes as the routing stage does. Run 13 gives the extracted layout's
-timing, with hold at the fast corner.
+report routes as the routing stage does. Runs 13 and 15 give the extracted
+layout's timing from the flow, with hold at the fast corner, and run 17 and
+later the whole sign-off run's.
 
 =====  ===================  ============  =============  ==========  ========  =====  ===============
 Run    Stage reached        WNS (ns)      TNS (ns)       Hold (ns)   Overflow  DRC    Area (um2)
@@ -36,6 +37,8 @@ Run    Stage reached        WNS (ns)      TNS (ns)       Hold (ns)   Overflow  D
 14     detailed placement   -0.02         -0.04          -0.55       1         n/a    1,546,842
 15     detailed route       -4.05         -255.57        -0.037      0         0      not kept
 16     clock tree           -0.025        -0.054         +0.037      3         n/a    not kept
+17     sign-off             -2.635        -286.2         -0.023      0         0      1,622,437
+18     global route         not timed     not timed      not timed   1         n/a    not kept
 =====  ===================  ============  =============  ==========  ========  =====  ===============
 
 DRC is not counted before routing.
@@ -74,6 +77,10 @@ DRC is not counted before routing.
 - 16_facing_pairs_route.rst: the facing pairs through the clock tree into
   global routing, three zero-capacity edges, and setup repair stalled at
   -2.56 ns on the counter macros' one-cycle flush sum.
+- 17_first_signoff.rst: the registered flush read, pin edges clear of the
+  routing cells, the first routed pass of the facing pairs and the first
+  whole sign-off run. Run 18 stopped at its first global route with one
+  Metal2 edge over capacity, which the record of run 19 covers.
 
 The picture placed.png shows the floorplan of run 14 on the reference
 build: macros in blue with their keep-outs in orange and their channels

@@ -34,9 +34,9 @@ COUNTER = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # Every macro lies unrotated with its pins north or south. Pairs face each
 # other across a channel of the given height, and the rest face the band.
 MACRO_PLAN = {
-    HUNT: {"count": 4, "orients": {"R0", "MX"}, "pairs": 2, "channel": 80.0},
-    CONTEXT: {"count": 3, "orients": {"R0", "MX"}, "pairs": 1, "channel": 60.0},
-    COUNTER: {"count": 2, "orients": {"R0", "MX"}, "pairs": 1, "channel": 100.0},
+    HUNT: {"count": 4, "orients": {"R0", "MX"}, "pairs": 2, "channel": 80.0, "soft": True},
+    CONTEXT: {"count": 3, "orients": {"R0", "MX"}, "pairs": 1, "channel": 60.0, "soft": True},
+    COUNTER: {"count": 2, "orients": {"R0", "MX"}, "pairs": 1, "channel": 100.0, "soft": False},
 }
 PIN_SIDES = [
     (r"dm_.*", "west"),
@@ -167,8 +167,9 @@ def facing(inst, macros):
 
 
 def check_channel(lower, upper, soft):
-    """The channel between a facing pair opens into the band at one end and
-    is kept free of global placement by soft blockages."""
+    """The channel between a facing pair opens into the band at one end and,
+    where soft is a list of blockages, is kept free of global placement by them.
+    The counter channel holds the flops beside its pins and has none."""
     core = block.getCoreArea()
     low, high = lower.getBBox().yMax(), upper.getBBox().yMin()
     x1, x2 = lower.getBBox().xMin(), lower.getBBox().xMax()
@@ -178,6 +179,8 @@ def check_channel(lower, upper, soft):
     open_ends = [(a, b) for a, b in ends if core.xMin() <= a and b <= core.xMax()
                  and not any(overlap(m, odb.Rect(a, low, b, high)) for m in macros)]
     check(open_ends, f"channel between {lower.getName()} and {upper.getName()} opens into no band")
+    if soft is None:
+        return
     step = 4 * dbu
     for x in range(x1 + step // 2, x2, step):
         for y in range(low + step // 2, high, step):
@@ -215,7 +218,7 @@ def check_macros():
                 check(low <= um(channel) <= high,
                       f"channel above {inst.getName()} is {um(channel):.2f} um, plan {plan['channel']:.0f} um "
                       f"({low:.1f} to {high:.1f})")
-                check_channel(inst, partner, soft)
+                check_channel(inst, partner, soft if plan["soft"] else None)
         check(pairs == plan["pairs"], f"{master} stands in {pairs} facing pairs, plan {plan['pairs']}")
 
     for inst in macros:
