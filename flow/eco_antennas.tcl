@@ -14,10 +14,13 @@ set report_dir $::env(REPORT_DIR)
 
 # ---------------------------------------------------------------- antennas
 # A round of diodes costs another detailed route, so at most two are made.
-set_routing_layers -signal $signal_layers -clock $signal_layers
+# The repair reads the global routes, whose layer range it must be given:
+# with the detailed router's range it aborted in the global router (run 20).
 set round 0
 while {[check_antennas -report_file $report_dir/antenna_eco.rpt] && $round < 2} {
-  repair_antennas sg13g2_antennanp -iterations 5
+  source $::env(FLOW_DIR)/route_layers.tcl
+  repair_antennas sg13g2_antennanp -iterations 1
+  set_routing_layers -signal $signal_layers -clock $signal_layers
   detailed_route \
     -output_drc           $report_dir/eco_route_drc.rpt \
     -verbose              1

@@ -1,0 +1,67 @@
+==========================================
+Runs 18 to 20: registered counter reads
+==========================================
+
+1. Outcome
+==========
+
+The RTL of commit 1ef22ae registers the held counter word beside the macro
+before the field select. Runs 18 to 20 took it through the flow changed
+after run 17: scan chains that end on ungated flops, no full reroute after
+repair, and the timing ECO stage on the routed database. Run 20, with no
+soft blockage over the counter channel, is the design of this commit, and
+its sign-off run is in section 4.
+
+=====================  ============  ============  ============
+Figure                 Run 19        Run 20
+=====================  ============  ============  ============
+Counter channel        soft blocked  open          (section 3)
+WNS after the tree     not kept      -0.034 ns     flow estimate
+WNS at global route    -0.406 ns     -0.509 ns     flow estimate
+Hold at global route   +0.032 ns     -0.113 ns     flow estimate
+Router violations      6             0
+WNS before the ECO     -2.016 ns     -1.551 ns     extracted, x1.12
+WNS after ECO repair   -1.819 ns     -0.433 ns     resizer's figure
+Endpoints left         29            3
+=====================  ============  ============  ============
+
+2. Runs 18 and 19
+=================
+
+Run 18 stopped at its first global route with one Metal2 edge over capacity
+at the mouth of a hunt channel, beside hunt bank 1, after 50 extra
+iterations::
+
+    comment: capacity:17 usage:18 overflow:1
+    bbox = (741.6000, 1065.6000) - (748.8000, 1072.8000) on Layer -
+
+The router now gets 40% of the Metal2 tracks instead of 35%, and every
+global route of runs 19 and 20 had no overflow.
+
+In run 19 the counter channel was under a soft blockage, as the hunt and
+context channels are. The 128 flops that capture both sets' read data
+(read_word, old_word) stood between x = 1,091 and 1,564 um, while the pins
+run from 1,152 to 1,936 um, so the far pins reached them over up to 400 um.
+After the timing ECO's repair on extracted parasitics the flush capture
+still missed::
+
+    final | ... |   -1.819 |     -256.7 |      -20.4 |     29 | u_counters.old_word\[22\]$_DFF_P_/D
+
+The stage then aborted in repair_antennas after its detailed route
+(grt::GlobalRouter::removeWireUsage), in the same session as its global
+routes. The ECO now puts diodes in on its global routes before routing, and
+a stage of its own repairs what routing leaves.
+
+3. Run 20
+=========
+
+Without the soft blockage the capture flops stand in the channel, between
+y = 155 and 215 um and spread along the pins (x = 1,188 to 1,912 um for
+old_word), and global routing still had no overflow. The counter paths left
+the failing endpoints. The worst paths at global route were the UPDATE loop
+(u_context.forward_context, -0.44 ns) and, after the ECO's repair, the hunt
+read addresses into u_hunt_bank1 (-0.43 ns, 3 endpoints). Detailed routing
+left no violations after two antenna rounds (12 nets, then 3, then none).
+
+The stages ran on 6 threads up to detailed routing and on 10 from the ECO
+on, since the run was resumed after run 19 stopped.
