@@ -56,7 +56,7 @@ all: place
 .SECONDEXPANSION:
 
 .PHONY: all synth floorplan macros pins scan pdn global_place detail_place place \
-        ci signoff check_floorplan image congestion_map clean FORCE
+        ci signoff check_floorplan image layout_image congestion_map clean FORCE
 
 synth:        $(SYNTH_V)
 floorplan:    $(FLOORPLAN)
@@ -126,6 +126,11 @@ check_floorplan: $(GLOBAL_DB)
 
 image: $(DETAIL_DB)
 	IN_DB=$(DETAIL_DB) IMAGE=runs/placed.png $(OPENROAD) -python -exit flow/save_image.py
+
+# The picture of the final layout that the README shows.
+layout_image: $$(FINAL_GDS)
+	$(KLAYOUT) -b -r flow/gds_image.py -rd gds=$(FINAL_GDS) \
+	  -rd layers=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd image=runs/layout.png
 
 # The placed picture with the global router's overflowing tiles drawn on it.
 congestion_map: $(PLACED_RPT)

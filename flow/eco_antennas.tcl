@@ -19,7 +19,7 @@ set report_dir $::env(REPORT_DIR)
 set round 0
 while {[check_antennas -report_file $report_dir/antenna_eco.rpt] && $round < 2} {
   source $::env(FLOW_DIR)/route_layers.tcl
-  repair_antennas sg13g2_antennanp -iterations 1
+  repair_antennas sg13g2_antennanp -iterations 1 -diode_only
   set_routing_layers -signal $signal_layers -clock $signal_layers
   detailed_route \
     -output_drc           $report_dir/eco_route_drc.rpt \
@@ -39,10 +39,12 @@ if {[file exists $report_dir/eco_route_drc.rpt]} {
 }
 puts "eco_antennas: $markers router violations"
 
+# Extraction drops the router's patches, so the database is written first.
+# Run 20 wrote it after extraction and lost them: 9,467 minimum-area markers.
+write_db $::env(OUT_DB)
+
 define_process_corner -ext_model_index 0 $::env(RCX)
 extract_corners after
 report_slack eco after
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 3 > $report_dir/eco_setup.rpt
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 3 > $report_dir/eco_hold.rpt
-
-write_db $::env(OUT_DB)

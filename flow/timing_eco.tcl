@@ -76,7 +76,9 @@ require_no_overflow eco $overflow
 
 # Diodes go in on the global routes here, since a repair after detailed
 # routing in this session stopped the tool in the global router (run 19).
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+# Only diodes: a jumper may climb to TopMetal1, which is in the global
+# router's range, and five nets did so in run 20.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -diode_only
 check_placement -verbose
 
 set_routing_layers -signal $signal_layers -clock $signal_layers
