@@ -65,3 +65,47 @@ left no violations after two antenna rounds (12 nets, then 3, then none).
 
 The stages ran on 6 threads up to detailed routing and on 10 from the ECO
 on, since the run was resumed after run 19 stopped.
+
+4. Sign-off of run 20
+=====================
+
+The whole sign-off run (signoff 1.6d, on build folder r20) ended SIGNOFF
+FAIL: routing, DRC, clocks, electrical rules and the record failed, and
+setup stood open under its pending row. The other 24 checks passed, among
+them equivalence, crossings, LVS, gate-level simulation of both netlists,
+power (73.4 mW) and static IR drop (0.03%). The table gives the misses.
+
+=============  ==========================================================
+Check          Result
+=============  ==========================================================
+slack          setup -0.674 ns at the slow corner, 31 of 7,306 endpoints,
+               9.18 ns in all; hold +0.052 ns
+electrical     14 slew and 31 capacitance misses at the slow corner
+clocks         clock slew 330 ps against 150 ps at the typical corner,
+               11 pins; port skew 0.32 ns, within 0.5
+routing        9,467 minimum-area markers, 8 Metal2 spacing, 5 nets on
+               TopMetal1
+drc            29,426, 4,901 and 1,957 minimum-area markers on Metal2 to
+               Metal4, 3 Metal2 spacing (M2.b)
+record         no recorded run
+=============  ==========================================================
+
+The setup misses are the UPDATE loop into u_context.forward_context, the
+hunt pointer (pointer_source) and read address into u_hunt_bank1, and the
+channel event decode::
+
+    max setup -0.674323 u_context.forward_context[225]$_DFF_PN0_/D
+    max setup -0.601669 u_hunt_bank1.u_macro/A_ADDR[1]
+    max setup -0.501273 pointer_source[8]$_DFF_PN0_/D
+    max setup -0.109298 u_regs.channel_event[171]$_DFF_PN0_/D
+
+The minimum-area markers come from the ECO antenna stage, which wrote its
+database after extraction, and sign-off noted that no wire had a patch. The
+five nets on TopMetal1 follow antenna jumpers that the ECO's repair put in
+with the global router's range, which reaches TopMetal1. Commit 04150b8
+writes the database before extraction and lets the ECO insert diodes only.
+It had not been through sign-off when this record was written.
+
+The own checks on the routed netlist of run 20 pass: make scan_shift shifts
+all eight chains (465 to 466 flops each, and 64 on reg_clk), and make
+four_state sees no X or Z on any output after reset in 1,540 samples.

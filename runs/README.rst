@@ -39,6 +39,8 @@ Run    Stage reached        WNS (ns)      TNS (ns)       Hold (ns)   Overflow  D
 16     clock tree           -0.025        -0.054         +0.037      3         n/a    not kept
 17     sign-off             -2.635        -286.2         -0.023      0         0      1,622,437
 18     global route         not timed     not timed      not timed   1         n/a    not kept
+19     timing ECO           -1.819        -256.7         +0.031      0         6      not kept
+20     sign-off             -0.674        -9.18          met         0         @DRC@   @AREA@
 =====  ===================  ============  =============  ==========  ========  =====  ===============
 
 DRC is not counted before routing.
@@ -79,9 +81,12 @@ DRC is not counted before routing.
   -2.56 ns on the counter macros' one-cycle flush sum.
 - 17_first_signoff.rst: the registered flush read, pin edges clear of the
   routing cells, the first routed pass of the facing pairs and the first
-  whole sign-off run. Run 18 stopped at its first global route with one
-  Metal2 edge over capacity, which the record of run 19 covers.
+  whole sign-off run.
+- 19_counter_channel.rst: runs 18 to 20 with the registered counter reads,
+  the flops beside the counter pins in an open channel, the timing ECO stage
+  and the whole sign-off run of run 20.
 
+The picture layout.png shows the routed layout of run 20 from its GDS.
 The picture placed.png shows the floorplan of run 14 on the reference
 build: macros in blue with their keep-outs in orange and their channels
 hatched in yellow, standard cells in black, TopMetal1 straps in red, Metal5

@@ -6,66 +6,76 @@ errors per second and reports through a register port. Each word passes through 
 6 cycles, with a 32-bit overhead mask and a frame-start flag. The block is one level, `pfm` (top module `pfm_top`),
 closed flat in IHP SG13G2 at 117.5 MHz with nine SRAM macros of the kit.
 
-![Placed design](runs/placed.png)
+![Routed layout](runs/layout.png)
 
-The picture shows the placed design of run 14: the four hunt macros at the north-west and the three context macros
-at the east stand unrotated in facing pairs across channels that open into the logic band, and the two counter macros
-face each other at the south-east.
+The picture shows the routed layout of run 20 from its GDS: the four hunt macros at the north-west and the three
+context macros at the east stand unrotated in facing pairs across channels that open into the logic band, and the two
+counter macros face each other at the south-east across a channel that holds the flops beside their pins.
 
 ## 1. Targets and results
 
 The targets are the specification's. Each measured figure names the run that gave it, and runs/ holds the records.
-The placed figures (run 14) come from the RTL of commit 336e390 and the floorplan of commit 9f51540, which are the
-RTL and floorplan of this commit. The routed figures (run 15) come from the older placement of run 07, because the
-current floorplan has not been routed to the end yet.
+The routed and sign-off figures (run 20) come from the RTL of commit 1ef22ae and the flow of commit c47780f. The ECO
+stages were changed after that run (commit 04150b8) and have not been run again, so the routing figures below are
+those of run 20 and not of this commit's flow.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 3,760 Mb/s | 3,760.3 Mb/s | bench `+test=workload` |
 | Latency | at most 7 cycles | 6 cycles | bench `+test=workload` |
-| Core clock, slow corner | 8.51 ns (117.5 MHz) | placed WNS -0.02 ns, ideal clocks | run 14 |
-| UPDATE loop slack at placement | at least +0.2 ns (plan) | -0.02 ns | run 14 |
-| Register-port clock | 16.0 ns (62.5 MHz) | placed slack above +5 ns | run 07 |
-| Scan shift clock | 40.0 ns (25 MHz) | not timed on a routed layout | |
-| Routed timing, slow and fast corners | no negative slack | slow WNS -4.05 ns, fast hold -0.037 ns | run 15 |
-| Utilization at the start | 56% | 56.0% at global placement, 59% placed | run 14 |
-| Outline | 1.4:1 | die 1,957.92 x 1,398.60 um, core 1.4:1 | run 14 |
-| Placed instances | about 30,000 | 31,597 with the 9 macros | run 14 |
-| Release B cells in the frozen design | at most 8% (specification) | 0 | run 14 |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used, nothing above | run 15 |
-| Static IR drop | at most 3% per rail | not run | |
-| Sign-off | SIGNOFF PASS | not reached | |
+| Core clock, slow corner | 8.51 ns (117.5 MHz), no negative slack | WNS -0.674 ns, 31 of 7,306 endpoints, TNS -9.18 ns | run 20, sign-off |
+| Hold, fast corner | no negative slack | +0.052 ns | run 20, sign-off |
+| UPDATE loop slack at placement | at least +0.2 ns (plan) | -0.04 ns | run 20, placed |
+| Register-port clock | 16.0 ns (62.5 MHz) | met | run 20, sign-off |
+| Scan shift clock | 40.0 ns (25 MHz) | met | run 20, sign-off, mode `shift` |
+| Utilization at the start | 56% | 55.95% at global placement, 58.9% placed | run 20 |
+| Outline | 1.4:1 | die 1,963.20 x 1,402.38 um, core 1.4:1 | run 20 |
+| Placed instances | about 30,000 | 31,498 with the 9 macros | run 20 |
+| Release B cells in the frozen design | at most 8% (specification) | 0 of 31,498 | run 20, placed |
+| Signal layers | Metal1 to Metal5 | 5 nets on TopMetal1 | run 20, sign-off |
+| Static IR drop | at most 3% per rail | 0.03% (0.37 mV), fed over the TopMetal1 pins | run 20, sign-off |
+| Power, typical corner | | 73.4 mW on the workload run | run 20, sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, DRC, clock slew, electrical rules and the record failed, setup open | run 20 |
 
 ## 2. Status
 
 The design is not signed off. What follows was run on the committed sources.
 
+RTL freeze is declared at commit 1ef22ae, with `CHANNELS` = 64. Synthesis gives 26,830 cells (23,871 without the
+buffers that ABC leaves, 3,325 flops, 17 clock gates and the 9 macros), and placement 31,498 instances. The die of
+1,963.20 x 1,402.38 um follows from the 56% rule and the 1.4:1 outline, and the design holds no instance of
+`sg13g2_buf_1`, `sg13g2_inv_1` or `sg13g2_dlygate4sd1_1`, which release B withdraws (run 20). A later RTL change
+needs a reason from a report, a review or a failing test, written in its commit.
+
 Closed:
 - The specification (doc/plan.rst), the interface (doc/interface.rst), integration notes and the review table.
 - The reference model (model/) and the ten generated cases in tests/cases/.
 - The RTL of every unit, at full size with `CHANNELS` = 64.
-- The testbench: all twelve runs pass on the RTL, with 100% line and branch coverage, and the mutant bars pass
-  (29 of 30 at the default seed, 20 of 20 in control logic).
-- Synthesis, floorplan, macro and pin placement, power grid, scan insertion in eight chains and placement, with the
-  floorplan check. CI runs all of this through global placement, with `signoff run --early` on the placed database.
-- The back end: clock tree, global and detailed routing, fill, stream-out and the hand-off views. On the placement
-  of run 07 the routed database has no router violations, opens, shorts or antenna faults (runs 13 and 15).
+- The testbench: all twelve runs pass on the RTL and, in the whole sign-off run, on both netlists from four starts
+  each; line and branch coverage is 100%, and the mutant bars pass (29 of 30 at the default seed, 20 of 20 in
+  control logic). The one survivor inverts the clock of a clock gate, which a zero-delay simulation cannot see.
+- The whole flow under make, from synthesis to a routed, filled GDS and the hand-off views, with a timing ECO stage on
+  the routed database. Every global route of run 20 had no overflow.
+- In the whole sign-off run of run 20: equivalence, crossings, structure, placement, macros, grid, antenna, power,
+  static IR drop, LVS, gate-level simulation, parasitics, corners and the SDC checks pass, with the checks of the
+  sources (design, bench, coverage, mutants).
+- Own checks on the routed netlist of run 20: `make scan_shift` shifts all eight chains, and `make four_state`
+  shows no X or Z on any output after reset (1,540 samples).
 
-Open (each stands in signoff/pending with its reason):
-- The UPDATE loop shows -0.02 ns at placement against the +0.2 ns the plan asks for (runs 09 to 14 record the
-  paths and the RTL changes tried).
-- The routed design misses timing by 4.05 ns at the slow corner (run 15, on the placement of run 07), mostly on
-  paths into the counter macros, whose channel opens only to the west. Its layout checks (placement, macros, grid,
-  routing, antenna) pass. The current floorplan reached the clock tree at -0.025 ns of setup and +0.037 ns of hold
-  (the flow's estimate), but setup repair at global route stalled at -2.56 ns on the counter macros' one-cycle
-  read-modify-write, whose wires along the 784 um macro edges no repair can shorten (run 16). That path needs an RTL
-  change to the counter port.
-- The whole sign-off run (timing at every corner and mode, DRC, LVS, power and drop, gate simulation of the final
-  netlist, equivalence) has not been made, so the checks that need it stand in signoff/pending.
-- The four-state reset check (`make four_state`) fails because Icarus 13 aborts on a packed-struct field of an
-  unpacked array element in rtl/pfm_context.sv and rejects 75 more constructs of the RTL. The scan shift check
-  (`make scan_shift`) shifts all eight chains of the placed netlist, and has not yet run on a routed one.
-- RTL freeze is not declared, and the release B ECO has not started.
+Open (each stands in signoff/pending with its figure and reason):
+- Setup at the slow corner: -0.674 ns on 31 endpoints, most on the UPDATE loop into the context forwarding registers
+  and the hunt read addresses (run 20). The UPDATE loop also shows -0.04 ns at placement against the +0.2 ns that
+  the plan asks for; runs 09 to 14 and 20 record the paths and the RTL changes tried.
+- Electrical rules: 14 slew and 31 capacitance misses at the slow corner, among them macro read-data pins over
+  their 64 fF limit. The ECO repaired them on its extracted parasitics and then routed every net afresh (run 20).
+- Clock slew at the typical corner: 330 ps against 150 ps on 11 clock pins, worst at u_context.bank_data[54] (run 20).
+- Routing: 9,467 minimum-area markers, because the ECO's antenna stage wrote its database after extraction, which
+  drops the router's patches, and 5 nets on TopMetal1 from antenna jumpers; plus 8 Metal2 spacing markers. Commit
+  04150b8 changes both causes, and has not been through sign-off yet.
+- DRC: 36,287 markers, all but 3 of them minimum area on Metal2 to Metal4 (29,426, 4,901 and 1,957), from the
+  router patches that the ECO's antenna stage lost, and 3 Metal2 spacing (M2.b) (run 20).
+- The record: runs/signoff.csv holds no recorded whole run yet, since no run was free of these misses.
+- The release B ECO has not started.
 
 ## 3. Building
 
@@ -76,11 +86,12 @@ build/pfm/ and reruns only when the content of its inputs changes.
 |---|---|
 | `make synth` | build/pfm/synth.v and the cell report |
 | `make place` | placed database and the placed timing report at the slow corner |
-| `make gds` | clock tree, global and detailed routing, fill, build/pfm/final.odb and final.gds |
+| `make gds` | clock tree, global and detailed routing, timing ECO, fill, build/pfm/final.odb and final.gds |
 | `make views` | hand-off views: netlist, SPEF and Liberty for each corner, LEF, SDC |
-| `make signoff` | the GDS, the floorplan check, the scan shift and four-state checks, and the whole sign-off run |
-| `make scan_shift` | gate-level shift through all eight scan chains of the placed netlist |
-| `make four_state` | Icarus run of the RTL in which no output may be unknown after reset |
+| `make signoff` | the GDS, the views, the floorplan check, the scan shift and four-state checks, and the whole sign-off run |
+| `make scan_shift` | gate-level shift through all eight scan chains of the routed netlist |
+| `make four_state` | Icarus run of the routed netlist in which no output may be unknown after reset |
+| `make layout_image` | runs/layout.png from the GDS |
 | `make ci` | the test command below |
 | `python3 model/cases.py` | regenerates the model's cases in tests/cases/ |
 
@@ -97,6 +108,10 @@ The following tools must be on the PATH, with the IHP SG13G2 PDK under `$PDK_ROO
 | Icarus Verilog | scan shift and four-state checks |
 | KLayout | GDS |
 | GNU make, Python 3 | flow, checks and model |
+
+Stages run on `THREADS` threads (6 unless set on make's command line), and a run repeats exactly at a fixed count.
+Another build folder is judged with `signoff run signoff/pfm.toml -D build=FOLDER`. Icarus 13 cannot compile the
+RTL's SystemVerilog, so the four-state check simulates the routed netlist with cell models taken from the Liberty.
 
 ## 5. Testing
 
