@@ -54,8 +54,9 @@ Closed:
 - The testbench: all twelve runs pass on the RTL and, in the whole sign-off run, on both netlists from four starts
   each; line and branch coverage is 100%, and the mutant bars pass (29 of 30 at the default seed, 20 of 20 in
   control logic). The one survivor inverts the clock of a clock gate, which a zero-delay simulation cannot see.
-- The whole flow under make, from synthesis to a routed, filled GDS and the hand-off views, with a timing ECO stage on
-  the routed database. Every global route of run 20 had no overflow.
+- The whole flow under make, from synthesis to a routed, filled GDS, with a timing ECO stage on the routed database.
+  Every global route of run 20 had no overflow. `make views` writes the hand-off views, which were not built for
+  run 20.
 - In the whole sign-off run of run 20: equivalence, crossings, structure, placement, macros, grid, antenna, power,
   static IR drop, LVS, gate-level simulation, parasitics, corners and the SDC checks pass, with the checks of the
   sources (design, bench, coverage, mutants).
