@@ -104,8 +104,35 @@ database after extraction, and sign-off noted that no wire had a patch. The
 five nets on TopMetal1 follow antenna jumpers that the ECO's repair put in
 with the global router's range, which reaches TopMetal1. Commit 04150b8
 writes the database before extraction and lets the ECO insert diodes only.
-It had not been through sign-off when this record was written.
+Section 5 gives its partial sign-off run.
 
 The own checks on the routed netlist of run 20 pass: make scan_shift shifts
 all eight chains (465 to 466 flops each, and 64 on reg_clk), and make
 four_state sees no X or Z on any output after reset in 1,540 samples.
+
+5. Run 21: the corrected ECO stages
+===================================
+
+Run 21 repeated the timing ECO and its antenna stage of run 20 with commit
+04150b8, and then fill and stream-out. The ECO's figures repeated exactly
+(22 cells added, 202 added or resized). A partial sign-off run (routing,
+antenna, slack, electrical rules, clocks) was made on it in the time left.
+
+=============  ========================  ========================
+Check          Run 20                    Run 21
+=============  ========================  ========================
+routing        9,467 minimum area,       4 nets on TopMetal1
+               8 spacing, 5 nets on
+               TopMetal1
+setup, slow    -0.674 ns, 31 endpoints   -0.633 ns, 32 endpoints
+electrical     14 slew, 31 capacitance   22 slew, 29 capacitance
+clock slew     330 ps, 11 pins           336 ps, 9 pins
+antenna        pass                      pass
+=============  ========================  ========================
+
+Writing the database before extraction removed every minimum-area and
+spacing marker of the router's checker. Four of the five nets on TopMetal1
+remain although the ECO now inserts diodes only, so they are not the ECO's
+jumpers; the global route stage, which still inserts jumpers (36 in run 20),
+has not been checked as their source. DRC, LVS and the other checks were
+not run on run 21.

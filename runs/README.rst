@@ -40,7 +40,8 @@ Run    Stage reached        WNS (ns)      TNS (ns)       Hold (ns)   Overflow  D
 17     sign-off             -2.635        -286.2         -0.023      0         0      1,622,437
 18     global route         not timed     not timed      not timed   1         n/a    not kept
 19     timing ECO           -1.819        -256.7         +0.031      0         6      not kept
-20     sign-off             -0.674        -9.18          met         0         @DRC@   @AREA@
+20     sign-off             -0.674        -9.18          +0.052      0         36,287 1,619,024
+21     partial sign-off     -0.633        -8.36          met         0         n/a    not kept
 =====  ===================  ============  =============  ==========  ========  =====  ===============
 
 DRC is not counted before routing.
@@ -84,7 +85,8 @@ DRC is not counted before routing.
   whole sign-off run.
 - 19_counter_channel.rst: runs 18 to 20 with the registered counter reads,
   the flops beside the counter pins in an open channel, the timing ECO stage
-  and the whole sign-off run of run 20.
+  the whole sign-off run of run 20, and the partial run 21 with the
+  corrected ECO stages.
 
 The picture layout.png shows the routed layout of run 20 from its GDS.
 The picture placed.png shows the floorplan of run 14 on the reference

@@ -8,22 +8,22 @@ closed flat in IHP SG13G2 at 117.5 MHz with nine SRAM macros of the kit.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the routed layout of run 20 from its GDS: the four hunt macros at the north-west and the three
+The picture shows the routed layout of run 21 from its GDS: the four hunt macros at the north-west and the three
 context macros at the east stand unrotated in facing pairs across channels that open into the logic band, and the two
 counter macros face each other at the south-east across a channel that holds the flops beside their pins.
 
 ## 1. Targets and results
 
 The targets are the specification's. Each measured figure names the run that gave it, and runs/ holds the records.
-The routed and sign-off figures (run 20) come from the RTL of commit 1ef22ae and the flow of commit c47780f. The ECO
-stages were changed after that run (commit 04150b8) and have not been run again, so the routing figures below are
-those of run 20 and not of this commit's flow.
+The whole sign-off run (run 20) judged the RTL of commit 1ef22ae with the flow of commit c47780f. Run 21 repeated
+its timing ECO and antenna stages with the corrected ECO of commit 04150b8, which is this commit's flow, and was
+judged only for routing, antennas, timing, electrical rules and clocks. The picture is of run 21.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 3,760 Mb/s | 3,760.3 Mb/s | bench `+test=workload` |
 | Latency | at most 7 cycles | 6 cycles | bench `+test=workload` |
-| Core clock, slow corner | 8.51 ns (117.5 MHz), no negative slack | WNS -0.674 ns, 31 of 7,306 endpoints, TNS -9.18 ns | run 20, sign-off |
+| Core clock, slow corner | 8.51 ns (117.5 MHz), no negative slack | WNS -0.633 ns, 32 of 7,306 endpoints, TNS -8.36 ns | run 21, sign-off |
 | Hold, fast corner | no negative slack | +0.052 ns | run 20, sign-off |
 | UPDATE loop slack at placement | at least +0.2 ns (plan) | -0.04 ns | run 20, placed |
 | Register-port clock | 16.0 ns (62.5 MHz) | met | run 20, sign-off |
@@ -32,10 +32,10 @@ those of run 20 and not of this commit's flow.
 | Outline | 1.4:1 | die 1,963.20 x 1,402.38 um, core 1.4:1 | run 20 |
 | Placed instances | about 30,000 | 31,498 with the 9 macros | run 20 |
 | Release B cells in the frozen design | at most 8% (specification) | 0 of 31,498 | run 20, placed |
-| Signal layers | Metal1 to Metal5 | 5 nets on TopMetal1 | run 20, sign-off |
+| Signal layers | Metal1 to Metal5 | 4 nets on TopMetal1 | run 21, sign-off |
 | Static IR drop | at most 3% per rail | 0.03% (0.37 mV), fed over the TopMetal1 pins | run 20, sign-off |
 | Power, typical corner | | 73.4 mW on the workload run | run 20, sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, DRC, clock slew, electrical rules and the record failed, setup open | run 20 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, DRC, clock slew, electrical rules and the record failed, setup open | run 20 (whole run) |
 
 ## 2. Status
 
@@ -64,17 +64,17 @@ Closed:
   shows no X or Z on any output after reset (1,540 samples).
 
 Open (each stands in signoff/pending with its figure and reason):
-- Setup at the slow corner: -0.674 ns on 31 endpoints, most on the UPDATE loop into the context forwarding registers
-  and the hunt read addresses (run 20). The UPDATE loop also shows -0.04 ns at placement against the +0.2 ns that
-  the plan asks for; runs 09 to 14 and 20 record the paths and the RTL changes tried.
-- Electrical rules: 14 slew and 31 capacitance misses at the slow corner, among them macro read-data pins over
-  their 64 fF limit. The ECO repaired them on its extracted parasitics and then routed every net afresh (run 20).
-- Clock slew at the typical corner: 330 ps against 150 ps on 11 clock pins, worst at u_context.bank_data[54] (run 20).
-- Routing: 9,467 minimum-area markers, because the ECO's antenna stage wrote its database after extraction, which
-  drops the router's patches, and 5 nets on TopMetal1 from antenna jumpers; plus 8 Metal2 spacing markers. Commit
-  04150b8 changes both causes, and has not been through sign-off yet.
-- DRC: 36,287 markers, all but 3 of them minimum area on Metal2 to Metal4 (29,426, 4,901 and 1,957), from the
-  router patches that the ECO's antenna stage lost, and 3 Metal2 spacing (M2.b) (run 20).
+- Setup at the slow corner: -0.633 ns on 32 endpoints, most on the UPDATE loop into the context forwarding registers,
+  the hunt pointer and read address, and the channel event decode (run 21). The UPDATE loop also shows -0.04 ns at
+  placement against the +0.2 ns that the plan asks for; runs 09 to 14 and 20 record the paths and the RTL changes
+  tried.
+- Electrical rules: 22 slew and 29 capacitance misses at the slow corner, among them macro read-data pins over
+  their 64 fF limit. The ECO repairs them on its extracted parasitics and then routes every net afresh (run 21).
+- Clock slew at the typical corner: 336 ps against 150 ps on 9 clock pins, worst at u_context.bank_data[54] (run 21).
+- Routing: 4 nets on TopMetal1 (run 21), not traced yet. Writing the ECO's database before extraction removed the
+  9,467 minimum-area markers and the spacing markers of run 20.
+- DRC: 36,287 markers in run 20, all but 3 of them minimum area from the lost router patches, and 3 Metal2 spacing
+  (M2.b). DRC and LVS were not run on run 21.
 - The record: runs/signoff.csv holds no recorded whole run yet, since no run was free of these misses.
 - The release B ECO has not started.
 
