@@ -116,7 +116,8 @@ four_state sees no X or Z on any output after reset in 1,540 samples.
 Run 21 repeated the timing ECO and its antenna stage of run 20 with commit
 04150b8, and then fill and stream-out. The ECO's figures repeated exactly
 (22 cells added, 202 added or resized). A partial sign-off run (routing,
-antenna, slack, electrical rules, clocks) was made on it in the time left.
+antenna, slack, electrical rules, clocks, LVS) was made on it in the time
+left.
 
 =============  ========================  ========================
 Check          Run 20                    Run 21
@@ -128,11 +129,12 @@ setup, slow    -0.674 ns, 31 endpoints   -0.633 ns, 32 endpoints
 electrical     14 slew, 31 capacitance   22 slew, 29 capacitance
 clock slew     330 ps, 11 pins           336 ps, 9 pins
 antenna        pass                      pass
+lvs            pass                      pass
 =============  ========================  ========================
 
 Writing the database before extraction removed every minimum-area and
 spacing marker of the router's checker. Four of the five nets on TopMetal1
 remain although the ECO now inserts diodes only, so they are not the ECO's
 jumpers; the global route stage, which still inserts jumpers (36 in run 20),
-has not been checked as their source. DRC, LVS and the other checks were
-not run on run 21.
+has not been checked as their source. DRC and the other checks were not
+run on run 21.

@@ -17,7 +17,7 @@ counter macros face each other at the south-east across a channel that holds the
 The targets are the specification's. Each measured figure names the run that gave it, and runs/ holds the records.
 The whole sign-off run (run 20) judged the RTL of commit 1ef22ae with the flow of commit c47780f. Run 21 repeated
 its timing ECO and antenna stages with the corrected ECO of commit 04150b8, which is this commit's flow, and was
-judged only for routing, antennas, timing, electrical rules and clocks. The picture is of run 21.
+judged only for routing, antennas, timing, electrical rules, clocks and LVS. The picture is of run 21.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -74,7 +74,7 @@ Open (each stands in signoff/pending with its figure and reason):
 - Routing: 4 nets on TopMetal1 (run 21), not traced yet. Writing the ECO's database before extraction removed the
   9,467 minimum-area markers and the spacing markers of run 20.
 - DRC: 36,287 markers in run 20, all but 3 of them minimum area from the lost router patches, and 3 Metal2 spacing
-  (M2.b). DRC and LVS were not run on run 21.
+  (M2.b). DRC was not rerun on run 21, whose LVS passes.
 - The record: runs/signoff.csv holds no recorded whole run yet, since no run was free of these misses.
 - The release B ECO has not started.
 
