@@ -134,7 +134,7 @@ lvs            pass                      pass
 
 Writing the database before extraction removed every minimum-area and
 spacing marker of the router's checker. Four of the five nets on TopMetal1
-remain although the ECO now inserts diodes only, so they are not the ECO's
-jumpers; the global route stage, which still inserts jumpers (36 in run 20),
-has not been checked as their source. DRC and the other checks were not
-run on run 21.
+remain although the ECO now inserts diodes only. The detailed-route
+database of run 20 has no wire on TopMetal1 and the timing ECO's output has
+five, so the ECO stage puts them there; the step within it is not traced
+yet. DRC and the other checks were not run on run 21.

@@ -71,8 +71,9 @@ Open (each stands in signoff/pending with its figure and reason):
 - Electrical rules: 22 slew and 29 capacitance misses at the slow corner, among them macro read-data pins over
   their 64 fF limit. The ECO repairs them on its extracted parasitics and then routes every net afresh (run 21).
 - Clock slew at the typical corner: 336 ps against 150 ps on 9 clock pins, worst at u_context.bank_data[54] (run 21).
-- Routing: 4 nets on TopMetal1 (run 21), not traced yet. Writing the ECO's database before extraction removed the
-  9,467 minimum-area markers and the spacing markers of run 20.
+- Routing: 4 nets on TopMetal1 (run 21). The detailed-route database has none, so the timing ECO stage puts them
+  there; the step is not traced yet. Writing the ECO's database before extraction removed the 9,467 minimum-area
+  markers and the spacing markers of run 20.
 - DRC: 36,287 markers in run 20, all but 3 of them minimum area from the lost router patches, and 3 Metal2 spacing
   (M2.b). DRC was not rerun on run 21, whose LVS passes.
 - The record: runs/signoff.csv holds no recorded whole run yet, since no run was free of these misses.
