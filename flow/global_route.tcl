@@ -23,8 +23,10 @@ check_gcell_grid
 require_no_overflow first $overflow
 
 # ---------------------------------------------------------------- repair on routed parasitics
+# The margins cover what the fitted wire values leave out: via capacitance
+# and the fit's scatter of about 8% a net.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 
 global_route -start_incremental
 detailed_placement
@@ -41,7 +43,7 @@ route_checked repair_timing -end_incremental
 # Timing repair takes out buffers that the first pass put on long nets, so
 # slew, capacitance and fanout are repaired once more.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 
 global_route -start_incremental
 detailed_placement
