@@ -49,6 +49,65 @@ clock_tree_synthesis \
   -repair_clock_nets
 detailed_placement
 
+# ---------------------------------------------------------------- sinks far from their buffer
+# A branch buffer whose branch point falls on a macro is legalized to the
+# macro's edge, and the registers that it drives directly can then lie 1 mm
+# away, beyond the macro (run 21: 0.37 ns of slew at the typical corner on
+# u_context.bank_data[54]). Registers over 150 um from their driver get a
+# buffer of their own, one for each group within 100 um.
+set far_dbu   [ord::microns_to_dbu 150]
+set group_dbu [ord::microns_to_dbu 100]
+set index 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  set box [$inst getBBox]
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set far {}
+  foreach iterm [$net getITerms] {
+    set sink [$iterm getInst]
+    if {[$iterm isOutputSignal] || [string match sg13g2_buf_* [[$sink getMaster] getName]]} continue
+    set box [$sink getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_dbu} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  while {[llength $far] > 0} {
+    lassign [lindex $far 0] seed seed_x seed_y
+    set group {}
+    set rest {}
+    foreach sink $far {
+      lassign $sink iterm x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_dbu} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set far $rest
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign $sink iterm x y
+      set name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]
+      lappend pins [get_pins $name/[[$iterm getMTerm] getName]]
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] \
+                       [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
+      -buffer_name clock_sink_buffer_$index -net_name clock_sink_$index
+    puts "cts: [llength $pins] sinks of [$net getName] on clock_sink_buffer_$index at $location"
+    incr index
+  }
+}
+detailed_placement
+
 # ---------------------------------------------------------------- macro clock lead
 # Each macro gets a buffer of its own beside its clock pins, which keeps the
 # pins' slew within the SRAM's 0.38 ns limit wherever the tree ends. The
