@@ -33,6 +33,7 @@ GROUTE_DB   := $(BUILD)/global_route.odb
 DROUTE_DB   := $(BUILD)/detail_route.odb
 ECO_DB      := $(BUILD)/timing_eco.odb
 ANTENNA_DB  := $(BUILD)/eco_antennas.odb
+REPAIR_DB   := $(BUILD)/eco_repair.odb
 FINAL_DB    := $(BUILD)/final.odb
 FINAL_GDS   := $(BUILD)/final.gds
 VIEWS_DIR   := $(BUILD)/views
@@ -40,13 +41,14 @@ VIEW_FILES  := $(foreach c,slow typ fast,$(VIEWS_DIR)/$(TOP)_$(c).lib $(VIEWS_DI
                $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).gds \
                $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
 
-.PHONY: cts global_route detail_route timing_eco eco_antennas finish gds views
+.PHONY: cts global_route detail_route timing_eco eco_antennas eco_repair finish gds views
 
 cts:          $(CTS_DB)
 global_route: $(GROUTE_DB)
 detail_route: $(DROUTE_DB)
 timing_eco:   $(ECO_DB)
 eco_antennas: $(ANTENNA_DB)
+eco_repair:   $(REPAIR_DB)
 finish:       $(FINAL_DB)
 gds:          $(FINAL_GDS)
 views:        $(VIEW_FILES)
@@ -55,12 +57,15 @@ views:        $(VIEW_FILES)
 INPUTS_cts          = $(DETAIL_DB) $(SDC) flow/common.tcl flow/corners.tcl flow/cts.tcl
 INPUTS_global_route = $(CTS_DB) $(SDC) flow/common.tcl flow/corners.tcl flow/route_layers.tcl \
                       flow/route_checks.tcl flow/global_route.tcl
-INPUTS_detail_route = $(GROUTE_DB) $(SDC) flow/common.tcl flow/corners.tcl flow/detail_route.tcl
+INPUTS_detail_route = $(GROUTE_DB) $(SDC) flow/common.tcl flow/corners.tcl flow/route_layers.tcl \
+                      flow/route_detail.tcl flow/detail_route.tcl
 INPUTS_timing_eco   = $(DROUTE_DB) $(SDC) flow/common.tcl flow/corners.tcl flow/route_layers.tcl \
-                      flow/route_checks.tcl flow/extract.tcl flow/timing_eco.tcl
+                      flow/route_checks.tcl flow/route_detail.tcl flow/extract.tcl flow/timing_eco.tcl
 INPUTS_eco_antennas = $(ECO_DB) $(SDC) flow/common.tcl flow/corners.tcl flow/route_layers.tcl flow/extract.tcl \
-                      flow/eco_antennas.tcl
-INPUTS_finish       = $(ANTENNA_DB) $(SDC) flow/common.tcl flow/finish.tcl
+                      flow/route_detail.tcl flow/eco_antennas.tcl
+INPUTS_eco_repair   = $(ANTENNA_DB) $(SDC) flow/common.tcl flow/corners.tcl flow/route_layers.tcl flow/extract.tcl \
+                      flow/route_checks.tcl flow/route_detail.tcl flow/eco_repair.tcl
+INPUTS_finish       = $(REPAIR_DB) $(SDC) flow/common.tcl flow/finish.tcl
 INPUTS_gds          = $(FINAL_DB) flow/gds.py
 INPUTS_views        = $(FINAL_DB) flow/backend.mk constraints/func.sdc constraints/shift.sdc flow/common.tcl flow/finish.tcl
 
@@ -78,7 +83,7 @@ $(DROUTE_DB): $(BUILD)/detail_route.sha
 	  $(call run,$(OPENROAD) -no_init -exit flow/detail_route.tcl,$(BUILD)/logs/detail_route.log)
 
 # Setup and hold misses left after routing are repaired on the routed
-# database with extracted parasitics, and only the changed nets rerouted.
+# database with extracted parasitics, and every signal net rerouted.
 $(ECO_DB): $(BUILD)/timing_eco.sha
 	IN_DB=$(DROUTE_DB) OUT_DB=$@ REPORT_DIR=$(BUILD)/reports RCX=$(RCX) SCRATCH_DIR=$(SCRATCH) \
 	  $(call run,$(OPENROAD) -no_init -exit flow/timing_eco.tcl,$(BUILD)/logs/timing_eco.log)
@@ -88,8 +93,14 @@ $(ANTENNA_DB): $(BUILD)/eco_antennas.sha
 	IN_DB=$(ECO_DB) OUT_DB=$@ REPORT_DIR=$(BUILD)/reports RCX=$(RCX) SCRATCH_DIR=$(SCRATCH) \
 	  $(call run,$(OPENROAD) -no_init -exit flow/eco_antennas.tcl,$(BUILD)/logs/eco_antennas.log)
 
+# A second round repairs what the first one's new routes left, and reroutes
+# only the nets that it changes.
+$(REPAIR_DB): $(BUILD)/eco_repair.sha
+	IN_DB=$(ANTENNA_DB) OUT_DB=$@ REPORT_DIR=$(BUILD)/reports RCX=$(RCX) SCRATCH_DIR=$(SCRATCH) \
+	  $(call run,$(OPENROAD) -no_init -exit flow/eco_repair.tcl,$(BUILD)/logs/eco_repair.log)
+
 $(FINAL_DB): $(BUILD)/finish.sha
-	IN_DB=$(ANTENNA_DB) OUT_DB=$@ OUT_DEF=$(BUILD)/final.def OUT_NETLIST=$(BUILD)/final.v \
+	IN_DB=$(REPAIR_DB) OUT_DB=$@ OUT_DEF=$(BUILD)/final.def OUT_NETLIST=$(BUILD)/final.v \
 	  REPORT_DIR=$(BUILD)/reports \
 	  $(call run,$(OPENROAD) -no_init -exit flow/finish.tcl,$(BUILD)/logs/finish.log)
 

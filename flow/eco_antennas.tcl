@@ -13,31 +13,9 @@ set block [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)
 
 # ---------------------------------------------------------------- antennas
-# A round of diodes costs another detailed route, so at most two are made.
-# The repair reads the global routes, whose layer range it must be given:
-# with the detailed router's range it aborted in the global router (run 20).
-set round 0
-while {[check_antennas -report_file $report_dir/antenna_eco.rpt] && $round < 2} {
-  source $::env(FLOW_DIR)/route_layers.tcl
-  repair_antennas sg13g2_antennanp -iterations 1 -diode_only
-  set_routing_layers -signal $signal_layers -clock $signal_layers
-  detailed_route \
-    -output_drc           $report_dir/eco_route_drc.rpt \
-    -verbose              1
-  incr round
-}
-
-# ---------------------------------------------------------------- report
-if {![design_is_routed]} {
-  error "eco_antennas: some nets are not routed"
-}
-set markers 0
-if {[file exists $report_dir/eco_route_drc.rpt]} {
-  set drc [open $report_dir/eco_route_drc.rpt]
-  set markers [regexp -all -line {^violation type:} [read $drc]]
-  close $drc
-}
-puts "eco_antennas: $markers router violations"
+source $::env(FLOW_DIR)/route_detail.tcl
+repair_routed_antennas $report_dir/antenna_eco.rpt $report_dir/eco_route_drc.rpt
+router_markers eco_antennas $report_dir/eco_route_drc.rpt
 
 # Extraction drops the router's patches, so the database is written first.
 # Run 20 wrote it after extraction and lost them: 9,467 minimum-area markers.

@@ -14,7 +14,6 @@ set_dont_use {sg13g2_buf_1 sg13g2_inv_1 sg13g2_dlygate4sd1_1 sg13g2_lgcp_1 sg13g
 
 set block [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)
-source $::env(FLOW_DIR)/route_layers.tcl
 
 # ---------------------------------------------------------------- extracted parasitics
 source $::env(FLOW_DIR)/extract.tcl
@@ -24,8 +23,20 @@ report_slack timing_eco before
 
 # The repair's buffering follows global routes, which must match the placed
 # cells, so every net is first routed globally afresh.
+# The detailed router takes its layer range from the first pin access, and
+# one run with the global router's range let it climb to TopMetal1 (4 nets
+# in run 21).
+set_routing_layers -signal $signal_layers -clock $signal_layers
 pin_access
+source $::env(FLOW_DIR)/route_layers.tcl
 set overflow [route_checked eco_base]
+
+# Nets that the repair changes lose their extracted parasitics, and without
+# an estimate they count no wire at all, so they take the global-route
+# estimate. Every other net keeps its extracted values.
+estimate_parasitics -global_routing
+read_spef -corner slow $::env(SCRATCH_DIR)/before_slow.spef
+read_spef -corner fast $::env(SCRATCH_DIR)/before_fast.spef
 
 set masters_before [dict create]
 foreach inst [$block getInsts] {
@@ -33,9 +44,12 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------- repair
+# The margins cover the change of the nets' routes in the reroute below.
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100 -verbose
+repair_design -slew_margin 10 -cap_margin 10
+# Removing a buffer that repair_design added in this session stops the
+# incremental global router (GRT-0013), so buffers stay.
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 
 # Only new and resized cells move in legalization.
@@ -81,9 +95,7 @@ require_no_overflow eco $overflow
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -diode_only
 check_placement -verbose
 
-set_routing_layers -signal $signal_layers -clock $signal_layers
-detailed_route \
-  -output_drc           $report_dir/eco_route_drc.rpt \
-  -verbose              1
+source $::env(FLOW_DIR)/route_detail.tcl
+route_detail $report_dir/eco_route_drc.rpt
 
 write_db $::env(OUT_DB)

@@ -1,0 +1,166 @@
+# ============================================================================
+# eco_repair.tcl : second repair round on extracted parasitics
+# ============================================================================
+
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/extract.tcl
+source $::env(FLOW_DIR)/route_checks.tcl
+source $::env(FLOW_DIR)/route_detail.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+# Release B withdraws buf_1, inv_1 and dlygate4sd1_1, so repair leaves them out too.
+set_dont_use {sg13g2_buf_1 sg13g2_inv_1 sg13g2_dlygate4sd1_1 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+set block [ord::get_db_block]
+set report_dir $::env(REPORT_DIR)
+
+# ---------------------------------------------------------------- misses on the routed layout
+# The timing ECO repaired on the parasitics of the routes that it then
+# replaced, so the new routes leave some misses (run 21: 22 slew and 29
+# capacitance misses, -0.63 ns). This round repairs on the new routes and
+# reroutes only the nets that it changes. It reads the previous stage's
+# extraction, because extraction in this session drops the router's patches
+# and the detailed router below then found 364,885 violations.
+read_spef -corner slow $::env(SCRATCH_DIR)/after_slow.spef
+read_spef -corner fast $::env(SCRATCH_DIR)/after_fast.spef
+report_slack eco_repair before
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses  [sta::max_capacitance_violation_count]
+set setup_slack [worst_slack -max]
+set hold_slack  [worst_slack -min]
+puts "eco_repair: $slew_misses slew and $cap_misses capacitance misses,\
+  setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns"
+
+if {$slew_misses == 0 && $cap_misses == 0 && $setup_slack >= 0 && $hold_slack >= 0} {
+  puts "eco_repair: nothing to repair"
+  write_db $::env(OUT_DB)
+  return
+}
+
+# ---------------------------------------------------------------- repair
+# Each cell's master, place and connections are kept, so that every net of
+# a cell that the repair adds, removes, resizes, moves or reconnects (a pin
+# swap) is found afterwards.
+proc cell_signature {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [cell_signature $inst]
+}
+
+# The detailed router takes its layer range from the first pin access, and
+# one run with the global router's range let it climb to TopMetal1 (4 nets
+# in run 21).
+set_routing_layers -signal $signal_layers -clock $signal_layers
+pin_access
+source $::env(FLOW_DIR)/route_layers.tcl
+set overflow [route_checked eco_repair_base]
+
+# Nets that the repair changes lose their extracted parasitics, and without
+# an estimate they counted no wire at all: run 21's repair saw +0.001 ns and
+# its extraction -0.879 ns. Changed nets now take the global-route estimate,
+# and every other net keeps its extracted values.
+estimate_parasitics -global_routing
+read_spef -corner slow $::env(SCRATCH_DIR)/after_slow.spef
+read_spef -corner fast $::env(SCRATCH_DIR)/after_fast.spef
+
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+# Removing a buffer that repair_design added in this session stops the
+# incremental global router (GRT-0013), so buffers stay.
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
+
+# Only new and resized cells move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# ---------------------------------------------------------------- reroute of the changed nets
+set touched [dict create]
+set after [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set signature [cell_signature $inst]
+  dict set after $name 1
+  if {[dict exists $before $name] && [dict get $before $name] eq $signature} continue
+  foreach {pin net} [lindex $signature 2] {
+    dict set touched $net 1
+  }
+  if {[dict exists $before $name]} {
+    foreach {pin net} [lindex [dict get $before $name] 2] {
+      dict set touched $net 1
+    }
+  }
+}
+dict for {name signature} $before {
+  if {![dict exists $after $name]} {
+    foreach {pin net} [lindex $signature 2] {
+      dict set touched $net 1
+    }
+  }
+}
+# The router cannot read back its own wires at the off-grid pins of the
+# macros and ports (DRT-1010, "non-orthogonal wire"), so every net on them
+# is routed afresh too.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set offgrid [expr {[llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set offgrid 1
+    }
+  }
+  if {$offgrid} {
+    dict set touched [$net getName] 1
+  }
+}
+
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+puts "eco_repair: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added,\
+  $rerouted nets routed afresh"
+
+set overflow [route_checked eco_repair -end_incremental]
+require_no_overflow eco_repair $overflow
+
+check_placement -verbose
+route_detail $report_dir/eco_repair_drc.rpt
+repair_routed_antennas $report_dir/antenna_eco_repair.rpt $report_dir/eco_repair_drc.rpt
+router_markers eco_repair $report_dir/eco_repair_drc.rpt
+
+# Extraction drops the router's patches, so the database is written first.
+write_db $::env(OUT_DB)
+
+define_process_corner -ext_model_index 0 $::env(RCX)
+extract_corners repair_after
+report_slack eco_repair after
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 3 > $report_dir/eco_repair_setup.rpt
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 3 > $report_dir/eco_repair_hold.rpt
