@@ -93,8 +93,11 @@ foreach inst [$block getInsts] {
     set sum_y 0
     foreach sink $group {
       lassign $sink iterm x y
-      set name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]
-      lappend pins [get_pins $name/[[$iterm getMTerm] getName]]
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq "NULL" || $pin eq ""} {
+        error "cts: no timing pin for [[$iterm getInst] getName]"
+      }
+      lappend pins $pin
       incr sum_x $x
       incr sum_y $y
     }
@@ -107,6 +110,19 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+# insert_buffer adds a number to each name, so the buffers are counted by
+# their prefix. In the first run of this step, get_pins found no pin behind
+# an escaped name and 20 of the 21 buffers were never made.
+set made 0
+foreach inst [$block getInsts] {
+  if {[string match clock_sink_buffer_* [$inst getName]]} {
+    incr made
+  }
+}
+if {$made != $index} {
+  error "cts: $index clock sink buffers planned, $made in the design"
+}
 
 # ---------------------------------------------------------------- macro clock lead
 # Each macro gets a buffer of its own beside its clock pins, which keeps the
