@@ -22,11 +22,45 @@ set overflow [route_checked first]
 check_gcell_grid
 require_no_overflow first $overflow
 
+# ---------------------------------------------------------------- macro read data
+# The resizer leaves the SRAMs' 64 fF output limit unrepaired (run 22: A_DOUT[9]
+# of context bank 1 at 68.9 fF, with its flop about 330 um away). An output
+# whose loads lie over 200 um from its pin gets a buffer beside the pin.
+set block [ord::get_db_block]
+set far_dbu [ord::microns_to_dbu 200]
+set index 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set far 0
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      set box [$load getBBox]
+      if {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y) > $far_dbu} {
+        set far 1
+      }
+      lappend loads [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]]
+    }
+    if {!$far} continue
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+      -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+      -buffer_name macro_output_buffer_$index -net_name macro_output_$index
+    incr index
+  }
+}
+puts "global_route: $index macro outputs buffered"
+
 # ---------------------------------------------------------------- repair on routed parasitics
 # The margins cover what the fitted wire values leave out: via capacitance
 # and the fit's scatter of about 8% a net.
 estimate_parasitics -global_routing
-repair_design -slew_margin 15 -cap_margin 15
+repair_design -slew_margin 15 -cap_margin 15 -max_wire_length 400
 
 global_route -start_incremental
 detailed_placement

@@ -46,11 +46,13 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------- repair
 # The margins cover the change of the nets' routes in the reroute below.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 400
 # Removing a buffer that repair_design added in this session stops the
 # incremental global router (GRT-0013), so buffers stay.
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 0.03 -verbose
+# Rerouting moved hold by up to 0.07 ns in run 22, which left one scan path
+# 8 ps short at sign-off with a margin of 0.03 ns.
+repair_timing -hold -hold_margin 0.06 -verbose
 
 # Only new and resized cells move in legalization.
 set locked {}
