@@ -155,7 +155,7 @@ signoff: $$(FINAL_GDS) $(PLACED_RPT) $$(VIEW_FILES)
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(DETAIL_DB)
 	$(MAKE) --no-print-directory scan_shift
 	$(MAKE) --no-print-directory four_state
-	$(SIGNOFF) run signoff/$(DESIGN).toml
+	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) $(SIGNOFF_FLAGS)
 
 # ---------------------------------------------------------------- back end
 -include flow/backend.mk

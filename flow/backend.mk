@@ -19,6 +19,9 @@ RCX         := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patter
 LIBS_slow   := $(CELL_LIB) $(MACRO_LIBS)
 LIBS_typ    := $(TYP_CELL_LIB) $(TYP_MACRO_LIBS)
 LIBS_fast   := $(FAST_CELL_LIB) $(FAST_MACRO_LIBS)
+SCALE_slow  := 1.12
+SCALE_typ   := 1.00
+SCALE_fast  := 0.88
 
 KIT_GDS     := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
                $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/gds/$(m).gds)
@@ -113,7 +116,7 @@ $(FINAL_GDS): $(BUILD)/gds.sha
 # with several corners loaded a timing model mixes their clock-to-output.
 $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(BUILD)/views.sha
 	@mkdir -p $(VIEWS_DIR)
-	IN_DB=$(FINAL_DB) VIEW_CORNER=$* VIEW_LIBS="$(LIBS_$*)" VIEW_RCX=$(RCX) \
+	IN_DB=$(FINAL_DB) VIEW_CORNER=$* VIEW_LIBS="$(LIBS_$*)" VIEW_RCX=$(RCX) VIEW_SCALE=$(SCALE_$*) \
 	  VIEW_LIBERTY=$(VIEWS_DIR)/$(TOP)_$*.lib VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_$*.spef \
 	  $(call run,$(OPENROAD) -no_init -exit flow/finish.tcl,$(BUILD)/logs/views_$*.log)
 

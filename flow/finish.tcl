@@ -21,8 +21,10 @@ if {[info exists ::env(VIEW_CORNER)]} {
   }
   read_db $::env(IN_DB)
 
+  # Capacitance is scaled as sign-off scales it: 1.12 slow, 0.88 fast.
   define_process_corner -ext_model_index 0 $::env(VIEW_RCX)
   extract_parasitics -ext_model_file $::env(VIEW_RCX)
+  adjust_rc -cc_factor $::env(VIEW_SCALE) -gndc_factor $::env(VIEW_SCALE)
   write_spef $::env(VIEW_SPEF)
   read_spef $::env(VIEW_SPEF)
 

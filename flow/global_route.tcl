@@ -16,16 +16,12 @@ set report_dir $::env(REPORT_DIR)
 
 source $::env(FLOW_DIR)/route_layers.tcl
 
-# ---------------------------------------------------------------- route
-pin_access
-set overflow [route_checked first]
-check_gcell_grid
-require_no_overflow first $overflow
-
 # ---------------------------------------------------------------- macro read data
 # The resizer leaves the SRAMs' 64 fF output limit unrepaired (run 22: A_DOUT[9]
 # of context bank 1 at 68.9 fF, with its flop about 330 um away). An output
 # whose loads lie over 200 um from its pin gets a buffer beside the pin.
+# They go in before the first route: inserted after it, their nets stopped
+# the global router's incremental update in repair_design (signal 11).
 set block [ord::get_db_block]
 set far_dbu [ord::microns_to_dbu 200]
 set index 0
@@ -55,12 +51,19 @@ foreach inst [$block getInsts] {
   }
 }
 puts "global_route: $index macro outputs buffered"
+detailed_placement
+
+# ---------------------------------------------------------------- route
+pin_access
+set overflow [route_checked first]
+check_gcell_grid
+require_no_overflow first $overflow
 
 # ---------------------------------------------------------------- repair on routed parasitics
 # The margins cover what the fitted wire values leave out: via capacitance
 # and the fit's scatter of about 8% a net.
 estimate_parasitics -global_routing
-repair_design -slew_margin 15 -cap_margin 15 -max_wire_length 400
+repair_design -slew_margin 15 -cap_margin 15
 
 global_route -start_incremental
 detailed_placement

@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------- repair
 # The margins cover the change of the nets' routes in the reroute below.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 400
+repair_design -slew_margin 10 -cap_margin 10
 # Removing a buffer that repair_design added in this session stops the
 # incremental global router (GRT-0013), so buffers stay.
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
