@@ -63,11 +63,12 @@ INPUTS_global_route = $(CTS_DB) $(SDC) flow/common.tcl flow/corners.tcl flow/rou
 INPUTS_detail_route = $(GROUTE_DB) $(SDC) flow/common.tcl flow/corners.tcl flow/route_layers.tcl \
                       flow/route_detail.tcl flow/detail_route.tcl
 INPUTS_timing_eco   = $(DROUTE_DB) $(SDC) flow/common.tcl flow/corners.tcl flow/route_layers.tcl \
-                      flow/route_checks.tcl flow/route_detail.tcl flow/extract.tcl flow/timing_eco.tcl
+                      flow/route_checks.tcl flow/route_detail.tcl flow/extract.tcl flow/eco_steps.tcl \
+                      flow/timing_eco.tcl
 INPUTS_eco_antennas = $(ECO_DB) $(SDC) flow/common.tcl flow/corners.tcl flow/route_layers.tcl flow/extract.tcl \
                       flow/route_detail.tcl flow/eco_antennas.tcl
 INPUTS_eco_repair   = $(ANTENNA_DB) $(SDC) flow/common.tcl flow/corners.tcl flow/route_layers.tcl flow/extract.tcl \
-                      flow/route_checks.tcl flow/route_detail.tcl flow/eco_repair.tcl
+                      flow/route_checks.tcl flow/route_detail.tcl flow/eco_steps.tcl flow/eco_repair.tcl
 INPUTS_finish       = $(REPAIR_DB) $(SDC) flow/common.tcl flow/finish.tcl
 INPUTS_gds          = $(FINAL_DB) flow/gds.py
 INPUTS_views        = $(FINAL_DB) flow/backend.mk constraints/func.sdc constraints/shift.sdc flow/common.tcl flow/finish.tcl

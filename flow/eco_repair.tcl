@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/extract.tcl
 source $::env(FLOW_DIR)/route_checks.tcl
 source $::env(FLOW_DIR)/route_detail.tcl
+source $::env(FLOW_DIR)/eco_steps.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -56,8 +57,10 @@ proc cell_signature {inst} {
 }
 
 set before [dict create]
+set masters [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_signature $inst]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
 # The detailed router takes its layer range from the first pin access, and
@@ -77,28 +80,8 @@ read_spef -corner slow $::env(SCRATCH_DIR)/after_slow.spef
 read_spef -corner fast $::env(SCRATCH_DIR)/after_fast.spef
 
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-# Removing a buffer that repair_design added in this session stops the
-# incremental global router (GRT-0013), so buffers stay.
-repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
-# Rerouting moved hold by up to 0.07 ns in run 22, which left one scan path
-# 8 ps short at sign-off with a margin of 0.03 ns.
-repair_timing -hold -hold_margin 0.06 -verbose
-
-# Only new and resized cells move in legalization.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+repair_routed
+legalize_changed $masters
 
 # ---------------------------------------------------------------- reroute of the changed nets
 set touched [dict create]
@@ -158,11 +141,4 @@ route_detail $report_dir/eco_repair_drc.rpt
 repair_routed_antennas $report_dir/antenna_eco_repair.rpt $report_dir/eco_repair_drc.rpt
 router_markers eco_repair $report_dir/eco_repair_drc.rpt
 
-# Extraction drops the router's patches, so the database is written first.
-write_db $::env(OUT_DB)
-
-define_process_corner -ext_model_index 0 $::env(RCX)
-extract_corners repair_after
-report_slack eco_repair after
-report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 3 > $report_dir/eco_repair_setup.rpt
-report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 3 > $report_dir/eco_repair_hold.rpt
+write_and_extract eco_repair repair_after

@@ -22,3 +22,16 @@ proc report_slack {stage label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $::report_dir/${stage}_${label}_electrical.rpt
 }
+
+# Extraction drops the router's patches, so the database is written first.
+# Run 20 wrote it after extraction and lost them: 9,467 minimum-area markers.
+proc write_and_extract {stage label} {
+  write_db $::env(OUT_DB)
+  define_process_corner -ext_model_index 0 $::env(RCX)
+  extract_corners $label
+  report_slack $stage after
+  report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 3 \
+    > $::report_dir/${stage}_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 3 \
+    > $::report_dir/${stage}_hold.rpt
+}

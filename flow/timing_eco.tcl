@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/route_checks.tcl
+source $::env(FLOW_DIR)/eco_steps.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -44,34 +45,9 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------- repair
-# The margins cover the change of the nets' routes in the reroute below.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-# Removing a buffer that repair_design added in this session stops the
-# incremental global router (GRT-0013), so buffers stay.
-repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
-# Rerouting moved hold by up to 0.07 ns in run 22, which left one scan path
-# 8 ps short at sign-off with a margin of 0.03 ns.
-repair_timing -hold -hold_margin 0.06 -verbose
-
-# Only new and resized cells move in legalization.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters_before $name]} {
-    continue
-  }
-  if {[dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-puts "timing_eco: [expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added,\
-  [expr {[dict size $masters_before] - [llength $locked]}] added or resized in all"
+repair_routed
+legalize_changed $masters_before
 
 # ---------------------------------------------------------------- reroute
 # The detailed router stops on the wires it wrote at off-grid macro pins when
