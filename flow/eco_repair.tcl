@@ -81,6 +81,29 @@ read_spef -corner fast $::env(SCRATCH_DIR)/after_fast.spef
 
 global_route -start_incremental
 repair_routed
+
+# The SRAMs' inputs take at most 0.6 ns of slew at the slow corner, which
+# repair_design leaves to drive-1 gates that have no larger size (run 23:
+# A_ADDR[0] of hunt bank 2 at 0.64 ns behind an xor2_1, B_BM[30] of hunt
+# bank 1 at 0.63 ns behind a nand4_1). An input over 0.54 ns gets a buffer
+# beside its pin.
+set index 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [string match *_CLK $name]} continue
+    set pin [sta::find_pin [$inst getName]/$name]
+    if {[get_property $pin slew_max] <= 0.54} continue
+    set box [$iterm getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -location $location \
+      -buffer_name macro_input_buffer_$index -net_name macro_input_$index
+    incr index
+  }
+}
+puts "eco_repair: $index SRAM inputs buffered"
 legalize_changed $masters
 
 # ---------------------------------------------------------------- reroute of the changed nets
