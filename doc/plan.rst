@@ -625,6 +625,13 @@ macro has its signal pins on Metal2 along one long edge, the south edge when
 it stands in R0, and its supply pins on Metal4. It blocks Metal1 to Metal4,
 so Metal5 is the only signal layer that can cross it.
 
+An SRAM output may drive at most 64 fF, and an SRAM input may see at most
+0.6 ns of slew at the slow corner. The resizer repairs neither where the
+driver cannot be sized up. Each output whose loads lie over 200 um from its
+pin therefore gets a ``sg13g2_buf_4`` beside the pin before global routing,
+and each input whose routed slew is over 0.54 ns gets one in the second ECO
+round (section 9.8).
+
 9.2 Core and die
 ----------------
 
@@ -856,6 +863,12 @@ and ``sg13g2_buf_16``, with leaf clusters of at most 8 sinks within 60 um,
 because the kit's fanout limit of 8 binds the clock too. The trunk is
 buffered every 100 um.
 
+A branch buffer whose branch point falls on a macro is legalized to the
+macro's edge, and the registers that it drives directly can then lie up to
+1 mm away, with a clock slew of over 300 ps. Registers over 150 um from
+their driver therefore get a ``sg13g2_buf_8`` of their own, one for each
+group within 100 um, which adds one buffer delay to their clock.
+
 The macro clock pins are taken off ``clk`` before the tree is built, so that
 the tree does not balance them with the registers. Each macro then gets its
 own ``sg13g2_buf_8`` beside its clock pins, which keeps their slew within the
@@ -873,6 +886,21 @@ the hold repair after the tree must cover.
 After the tree, setup is repaired before hold, so that hold buffers see the
 final sizes. Hold is repaired with a margin of 0.05 ns for the change from
 estimated to extracted parasitics.
+
+9.8 Parasitics and repair after routing
+---------------------------------------
+
+Every estimate of the flow uses wire resistance and capacitance per layer
+fitted to the extraction of a routed run at the slow corner's scaling
+(capacitance times 1.12), so that repair sees what sign-off measures. Global
+routing repairs slew and capacitance with a margin of 15%.
+
+After detailed routing, two ECO rounds repair on extracted parasitics. The
+first routes every signal net afresh after its repair. The second repairs
+on the extraction of that layout and reroutes only the nets that it
+changes, with those on macro and port pins. Each round repairs slew and
+capacitance with a 10% margin, then setup, then hold with a margin of
+0.06 ns, and nets that a repair changes take the global-route estimate.
 
 10. Timing budgets
 ==================

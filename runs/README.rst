@@ -41,7 +41,10 @@ Run    Stage reached        WNS (ns)      TNS (ns)       Hold (ns)   Overflow  D
 18     global route         not timed     not timed      not timed   1         n/a    not kept
 19     timing ECO           -1.819        -256.7         +0.031      0         6      not kept
 20     sign-off             -0.674        -9.18          +0.052      0         36,287 1,619,024
-21     partial sign-off     -0.633        -8.36          met         0         n/a    not kept
+21     partial sign-off     -0.633        -8.36          +0.050      0         0      not kept
+22     partial sign-off     -0.034        -0.054         -0.008      0         0      1,627,151
+23     sign-off             +0.059        0              +0.030      0         0      1,627,543
+24     sign-off             +0.065        0              +0.028      0         0      1,627,639
 =====  ===================  ============  =============  ==========  ========  =====  ===============
 
 DRC is not counted before routing.
@@ -87,8 +90,12 @@ DRC is not counted before routing.
   the flops beside the counter pins in an open channel, the timing ECO stage
   the whole sign-off run of run 20, and the partial run 21 with the
   corrected ECO stages.
+- 22_fitted_parasitics.rst: runs 22 to 24 with wire parasitics fitted to
+  the extraction, buffers for clock sinks far from their branch buffer and
+  for far SRAM outputs and slow SRAM inputs, the second ECO round, and the
+  whole sign-off runs of runs 23 and 24 (SIGNOFF PASS).
 
-The picture layout.png shows the routed layout of run 20 from its GDS.
+The picture layout.png shows the routed layout of run 24 from its GDS.
 The picture placed.png shows the floorplan of run 14 on the reference
 build: macros in blue with their keep-outs in orange and their channels
 hatched in yellow, standard cells in black, TopMetal1 straps in red, Metal5
