@@ -7,16 +7,20 @@ Tulcea-PFM Integration Notes
 
 Tulcea-PFM is delivered as one hard block, ``pfm``, with GDS, LEF, Liberty,
 netlist, SPEF and SDC views built by the project's Makefile. The die is a
-1.4:1 rectangle of 2,010.72 x 1,436.40 um for the planned cell area, derived
-in the Tulcea-PFM Specification and Plan, section 9.2. The final size follows
-from the synthesized cell area and is given by the LEF view. The ports and
-registers are specified in the Tulcea-PFM Interface Specification.
+1.4:1 rectangle of 1,963.20 x 1,402.38 um, derived from the frozen netlist's
+cell area as the Tulcea-PFM Specification and Plan, section 9.2, describes,
+and the LEF view gives its outline. The ports and registers are specified in
+the Tulcea-PFM Interface Specification.
 
 Inside the block the nine SRAM macros stand unrotated in facing pairs, the
 four hunt macros along the west edge and the context and counter macros along
 the east edge, with the logic between them (Specification and Plan, section
 9.3). The LEF view obstructs every layer that the block uses, Metal1 to
 TopMetal1, over its whole area, so chip wires cross it only on TopMetal2.
+
+The Liberty and SPEF views exist for the slow, typical and fast corners, each
+written with only its own corner loaded. The SPEF capacitance is scaled as the
+sign-off scales it, by 1.12 at the slow corner and 0.88 at the fast one.
 
 A framer carries three instances, one for each group of 64 tributaries of its
 OC-192/STM-64 line. The three are identical and use the same views.
