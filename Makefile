@@ -6,7 +6,7 @@ DESIGN      := pfm
 TOP         := pfm_top
 BUILD       := build/$(DESIGN)
 SCRATCH     := build/flow
-THREADS     := 6
+THREADS     := 10
 
 PYTHON      ?= python3
 OPENROAD    ?= openroad

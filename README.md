@@ -115,8 +115,8 @@ The following tools must be on the PATH, with the IHP SG13G2 PDK under `$PDK_ROO
 | KLayout | GDS |
 | GNU make, Python 3 with NumPy | flow, checks, model and the wire fit |
 
-Stages run on `THREADS` threads (6 unless set on make's command line), and a run repeats exactly at a fixed count.
-Runs 23 and 24 ran on 10 threads up to the GDS. Another build folder is judged with
+Stages run on `THREADS` threads (10 unless set on make's command line), and a run repeats exactly at a fixed count.
+Runs 23 and 24 ran on 10 threads up to the GDS, the default count. Another build folder is judged with
 `signoff run signoff/pfm.toml -D build=FOLDER`. Icarus 13 cannot compile the RTL's SystemVerilog, so the four-state
 check simulates the routed netlist with cell models taken from the Liberty.
 
