@@ -74,9 +74,10 @@ Open:
 - The UPDATE loop shows -0.095 ns at placement against the +0.2 ns that the plan asks for (signoff/pending, own
   check). The routed design meets timing, but the margin that the plan keeps for routing and release B is not there;
   runs 09 to 14, 20 and 22 record the paths and the RTL changes tried.
-- Weaknesses: sign-off times with an older cell Liberty than the kit's, on which the flow's extraction of run 24
-  misses setup by 0.084 ns (section 1). The second ECO round reroutes every net on a macro or port pin, because the
-  router cannot read back its wires at their off-grid pins. The mutant that inverts a clock gate's clock survives.
+- Setup on the kit's own cell Liberty (signoff/pending, own check): sign-off times with an older revision than the
+  kit's, on which the flow's extraction of run 24 misses setup by 0.084 ns (section 1).
+- Weaknesses: the second ECO round reroutes every net on a macro or port pin, because the router cannot read back
+  its wires at their off-grid pins. The mutant that inverts a clock gate's clock survives.
 - The release B ECO has not started.
 
 ## 3. Building
