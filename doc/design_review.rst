@@ -124,8 +124,10 @@ The findings are listed in the following table.
        Run 12 (the RTL of run 09 again), which places the RTL that is kept,
        reads a WNS of -0.17 ns and -0.02 ns on the loop. Run 14 (facing
        macro pairs) places the same RTL at -0.02 ns, with the loop at
-       -0.02 ns. Both are short of the +0.2 ns asked for at placement, so
-       the finding is still open.
+       -0.02 ns. With wire values fitted to the extraction, runs 22 to 24
+       place the frozen RTL with the loop at -0.095 ns. All are short of the
+       +0.2 ns asked for at placement, so the finding is still open, while
+       the routed design of run 24 meets setup at sign-off (+0.065 ns).
    * - 8
      - The throughput goal has 0.28 Mbit/s of headroom
      - 32 bits / 8.51 ns = 3,760.28 Mbit/s. A 10,000-word run timed from
@@ -145,7 +147,8 @@ The findings are listed in the following table.
        target of about 30,000 placed instances is met through CHANNELS and
        reported by the project's own count.
      - The placed-instance count in the run records. Run 04 placed 30,047
-       instances, run 07 30,547 and run 14 31,597, with CHANNELS at 64.
+       instances, run 07 30,547, run 14 31,597 and run 24 31,778, with
+       CHANNELS at 64.
    * - 10
      - The ECO change cap may be spent on cell swaps
      - Fanout and port buffering and synthesis may leave about 2,800
