@@ -104,7 +104,7 @@ router, with a TopVia1 at each end::
 The router takes its layer range when pin access first runs in a session.
 The ECO ran pin access after setting the global router's range, which
 reaches TopMetal1 with no capacity, and set Metal2 to Metal5 only before
-routing. Pin access now runs with the signal layers. Runs 22 and 23 have
+routing. Pin access now runs with the signal layers. Runs 22 to 24 have
 no wire above Metal5.
 
 6. The ECO rounds
@@ -161,9 +161,11 @@ drc            pass, no marker
 The setup path runs through a nand3_1 that drives 80 fF of wire to one
 load (0.93 ns). The resizer leaves the SRAMs' output limit unrepaired.
 Run 23 therefore buffers each SRAM output whose loads lie over 200 um
-from its pin (55 of them), breaks wires over 400 um in every repair_design
-of global routing and the ECO, and repairs hold in the ECO with a margin
-of 0.06 ns instead of 0.03, since rerouting moved hold by up to 0.07 ns.
+from its pin (55 of them), and repairs hold in the ECO with a margin of
+0.06 ns instead of 0.03, since rerouting moved hold by up to 0.07 ns.
+Breaking wires over 400 um in repair_design was tried and dropped: the
+resizer warned that any length under 2,827 um lengthens the delay
+(RSZ-0065).
 
 Sign-off times with the cell Liberty of its own installation, revision
 0.1.3, while the flow reads the kit's, revision 0.1.4. On the layout of
@@ -176,8 +178,11 @@ which leaves it on the safe side of sign-off.
 =========
 
 Run 23 ran the flow of commit 2213482 from synthesis on 10 threads. Its
-clock tree made all 21 sink buffers, and global routing buffered 55 SRAM
-outputs before its first route. The first ECO round repaired to -0.32 ns
+first attempt stopped in global routing with signal 11, inside
+repair_design, where the global router updated the nets of the SRAM
+output buffers, which had been put in after the first route. They now go
+in before it, and the stage was run again. The clock tree made all 21
+sink buffers, and global routing buffered 55 SRAM outputs. The first ECO round repaired to -0.32 ns
 on its own estimate, added 112 cells and resized 18, and routed 32,921
 nets afresh; its extraction read -0.19 ns. The second round added 28 cells,
 resized 7, rerouted 3,302 nets and ended at -0.094 ns and +0.002 ns of
