@@ -16,7 +16,8 @@ counter macros face each other at the south-east across a channel that holds the
 
 The targets are the specification's. Each measured figure names the run that gave it, and runs/ holds the records.
 The whole sign-off run of run 24 judged the RTL of commit 1ef22ae with the flow of commit 7d452dc; the figures in
-this section come from that commit's flow, and later commits change only documents.
+this section come from that commit's flow. Later commits change documents, the pending list and the default thread
+count (to the 10 that runs 23 and 24 used), and no stage's input.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
