@@ -1,5 +1,5 @@
 ==================================================
-Runs 22 to 24: fitted parasitics, ECO rounds
+Runs 22 to 25: fitted parasitics, ECO rounds
 ==================================================
 
 1. Outcome
@@ -237,8 +237,36 @@ Wire                2,553,983 um, 267,048 vias, none above Metal5
 The floorplan check, make scan_shift (all eight chains) and make
 four_state (1,540 samples, no X or Z) passed on the same build.
 
-9. Not run
-==========
+9. Run 25, a clean rebuild
+==========================
+
+A clean clone of commit 3f9a3c4, whose flow is that of run 24, was built
+with make gds at the default 10 threads. Synthesis, placement, the clock
+tree, global and detailed routing and the first ECO round's repair gave
+run 23's figures exactly (-1.345 ns at global route, -0.627 ns extracted
+after detailed routing, 112 cells added and 18 resized by the repair). The
+first round then routed 32,899 nets afresh where run 23 had routed 32,921,
+and the two layouts differ from there:
+
+=========================  =============  =============
+Figure                     Run 24         Run 25
+=========================  =============  =============
+WNS after the first round  -0.190 ns      -0.150 ns
+WNS after the second       -0.084 ns      -0.131 ns
+Hold after the second      +0.000 ns      +0.002 ns
+SRAM inputs buffered       7              5
+Sign-off                   PASS           PASS
+=========================  =============  =============
+
+The whole sign-off run of run 25 (make signoff, not recorded) gave
+SIGNOFF PASS with 29 checks, setup +0.072 ns and hold +0.030 ns, and its
+record check passed all 17 items against the figures of run 24 in
+runs/signoff.csv. One command therefore rebuilds a signed-off layout from
+the committed files, but not run 24's exact layout, since the first ECO
+round's full reroute does not repeat exactly.
+
+10. Not run
+===========
 
 The UPDATE loop reads -0.095 ns at placement against the +0.2 ns that the
 plan asks for, and stands in signoff/pending as an own check. The flow's

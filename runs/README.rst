@@ -45,9 +45,11 @@ Run    Stage reached        WNS (ns)      TNS (ns)       Hold (ns)   Overflow  D
 22     partial sign-off     -0.034        -0.054         -0.008      0         0      1,627,151
 23     sign-off             +0.059        0              +0.030      0         0      1,627,543
 24     sign-off             +0.065        0              +0.028      0         0      1,627,639
+25     sign-off             +0.072        0              +0.030      0         0      1,627,401
 =====  ===================  ============  =============  ==========  ========  =====  ===============
 
-DRC is not counted before routing.
+DRC is not counted before routing. Run 25 is the clean rebuild of run 24's flow
+(runs/22_fitted_parasitics.rst, section 9).
 
 2. Records
 ==========
@@ -90,10 +92,11 @@ DRC is not counted before routing.
   the flops beside the counter pins in an open channel, the timing ECO stage
   the whole sign-off run of run 20, and the partial run 21 with the
   corrected ECO stages.
-- 22_fitted_parasitics.rst: runs 22 to 24 with wire parasitics fitted to
+- 22_fitted_parasitics.rst: runs 22 to 25 with wire parasitics fitted to
   the extraction, buffers for clock sinks far from their branch buffer and
   for far SRAM outputs and slow SRAM inputs, the second ECO round, and the
-  whole sign-off runs of runs 23 and 24 (SIGNOFF PASS).
+  whole sign-off runs of runs 23 to 25 (SIGNOFF PASS for 24 and 25, where
+  run 25 is a clean rebuild).
 
 The picture layout.png shows the routed layout of run 24 from its GDS.
 The picture placed.png shows the floorplan of run 14 on the reference

@@ -117,8 +117,11 @@ The following tools must be on the PATH, with the IHP SG13G2 PDK under `$PDK_ROO
 | KLayout | GDS |
 | GNU make, Python 3 with NumPy | flow, checks, model and the wire fit |
 
-Stages run on `THREADS` threads (10 unless set on make's command line), and a run repeats exactly at a fixed count.
-Runs 23 and 24 ran on 10 threads up to the GDS, the default count. Another build folder is judged with
+Stages run on `THREADS` threads (10 unless set on make's command line). Runs 23 and 24 ran on 10 threads up to the
+GDS. Run 25, a clean rebuild of commit 3f9a3c4 (this commit's flow) at that count, repeated run 23's figures up to
+the first ECO round's repair and differed after its full reroute (-0.150 ns against -0.190 ns after the round,
+runs/22_fitted_parasitics.rst, section 9), so the ECO stages do not repeat exactly. Its whole sign-off run also gave
+SIGNOFF PASS (setup +0.072 ns, hold +0.030 ns), and its record check passed against run 24's figures. Another build folder is judged with
 `signoff run signoff/pfm.toml -D build=FOLDER`. Icarus 13 cannot compile the RTL's SystemVerilog, so the four-state
 check simulates the routed netlist with cell models taken from the Liberty.
 
