@@ -5,8 +5,8 @@
 DESIGN      := pfm
 TOP         := pfm_top
 BUILD       := build/$(DESIGN)
-SCRATCH     := build/flow
-THREADS     := 10
+SCRATCH     := $(BUILD)/scratch
+THREADS     := 7
 
 PYTHON      ?= python3
 OPENROAD    ?= openroad
@@ -25,7 +25,10 @@ RTL_FILES   ?= $(shell if [ -f design.json ]; then \
                else ls rtl/pfm_pkg.sv; ls rtl/*.sv | grep -v pfm_pkg.sv; fi)
 SDC         ?= constraints/func.sdc
 
-export TOP CELL_LIB MACRO_LIBS MACRO_LEFS KIT THREADS SDC
+# The installed kit's wire and via values; a kit release gives its own copy.
+LAYER_RC    ?= flow/layer_rc.tcl
+
+export TOP CELL_LIB MACRO_LIBS MACRO_LEFS KIT THREADS SDC LAYER_RC
 export FLOW_DIR  := flow
 export BUILD_DIR := $(BUILD)
 export PERIOD_PS := 8510
@@ -73,14 +76,14 @@ $(BUILD)/%.sha: $$(INPUTS_$$*) FORCE
 	@sha256sum $(INPUTS_$*) /dev/null | cmp -s - $@ || sha256sum $(INPUTS_$*) /dev/null > $@
 
 INPUTS_synth        = $(RTL_FILES) $(wildcard design.json) flow/synth.tcl flow/abc.script
-INPUTS_floorplan    = $(SYNTH_V) flow/common.tcl flow/floorplan.tcl
+INPUTS_floorplan    = $(SYNTH_V) flow/common.tcl $(LAYER_RC) flow/floorplan.tcl
 INPUTS_macros       = $(FLOORPLAN) flow/macros.py
 INPUTS_pins         = $(MACRO_DB) flow/pins.py
 INPUTS_scan         = $(PINS_DB) flow/scan_replace.py
-INPUTS_pdn          = $(SCAN_DB) flow/common.tcl flow/pdn.tcl
-INPUTS_global_place = $(PDN_DB) $(SDC) flow/common.tcl flow/global_place.tcl flow/scan_stitch.py
-INPUTS_detail_place = $(GLOBAL_DB) $(SDC) flow/common.tcl flow/detail_place.tcl
-INPUTS_report       = $(DETAIL_DB) $(SDC) flow/common.tcl flow/route_layers.tcl flow/report_timing.tcl
+INPUTS_pdn          = $(SCAN_DB) flow/common.tcl $(LAYER_RC) flow/pdn.tcl
+INPUTS_global_place = $(PDN_DB) $(SDC) flow/common.tcl $(LAYER_RC) flow/global_place.tcl flow/scan_stitch.py
+INPUTS_detail_place = $(GLOBAL_DB) $(SDC) flow/common.tcl $(LAYER_RC) flow/detail_place.tcl
+INPUTS_report       = $(DETAIL_DB) $(SDC) flow/common.tcl $(LAYER_RC) flow/route_layers.tcl flow/report_timing.tcl
 
 $(SYNTH_V): $(BUILD)/synth.sha
 	RTL_FILES="$(RTL_FILES)" SYNTH_NETLIST=$@ SYNTH_REPORT=$(BUILD)/reports/synth_cells.rpt \

@@ -57,21 +57,23 @@ gds:          $(FINAL_GDS)
 views:        $(VIEW_FILES)
 
 # ---------------------------------------------------------------- stage inputs
-INPUTS_cts          = $(DETAIL_DB) $(SDC) flow/common.tcl flow/corners.tcl flow/cts.tcl
-INPUTS_global_route = $(CTS_DB) $(SDC) flow/common.tcl flow/corners.tcl flow/route_layers.tcl \
-                      flow/route_checks.tcl flow/global_route.tcl
-INPUTS_detail_route = $(GROUTE_DB) $(SDC) flow/common.tcl flow/corners.tcl flow/route_layers.tcl \
-                      flow/route_detail.tcl flow/detail_route.tcl
-INPUTS_timing_eco   = $(DROUTE_DB) $(SDC) flow/common.tcl flow/corners.tcl flow/route_layers.tcl \
+INPUTS_cts          = $(DETAIL_DB) $(SDC) flow/common.tcl $(LAYER_RC) flow/corners.tcl flow/cts.tcl \
+                      flow/buffer_chains.tcl flow/slew_target.tcl
+INPUTS_global_route = $(CTS_DB) $(SDC) flow/common.tcl $(LAYER_RC) flow/corners.tcl flow/route_layers.tcl \
+                      flow/route_checks.tcl flow/global_route.tcl flow/buffer_chains.tcl flow/slew_target.tcl
+INPUTS_detail_route = $(GROUTE_DB) $(SDC) flow/common.tcl $(LAYER_RC) flow/corners.tcl flow/route_layers.tcl \
+                      flow/route_detail.tcl flow/extract.tcl flow/detail_route.tcl
+INPUTS_timing_eco   = $(DROUTE_DB) $(SDC) flow/common.tcl $(LAYER_RC) flow/corners.tcl flow/route_layers.tcl \
                       flow/route_checks.tcl flow/route_detail.tcl flow/extract.tcl flow/eco_steps.tcl \
-                      flow/timing_eco.tcl
-INPUTS_eco_antennas = $(ECO_DB) $(SDC) flow/common.tcl flow/corners.tcl flow/route_layers.tcl flow/extract.tcl \
+                      flow/timing_eco.tcl flow/slew_target.tcl
+INPUTS_eco_antennas = $(ECO_DB) $(SDC) flow/common.tcl $(LAYER_RC) flow/corners.tcl flow/route_layers.tcl flow/extract.tcl \
                       flow/route_detail.tcl flow/eco_antennas.tcl
-INPUTS_eco_repair   = $(ANTENNA_DB) $(SDC) flow/common.tcl flow/corners.tcl flow/route_layers.tcl flow/extract.tcl \
-                      flow/route_checks.tcl flow/route_detail.tcl flow/eco_steps.tcl flow/eco_repair.tcl
-INPUTS_finish       = $(REPAIR_DB) $(SDC) flow/common.tcl flow/finish.tcl
+INPUTS_eco_repair   = $(ANTENNA_DB) $(SDC) flow/common.tcl $(LAYER_RC) flow/corners.tcl flow/route_layers.tcl flow/extract.tcl \
+                      flow/route_checks.tcl flow/route_detail.tcl flow/eco_steps.tcl flow/eco_repair.tcl \
+                      flow/slew_target.tcl
+INPUTS_finish       = $(REPAIR_DB) $(SDC) flow/common.tcl $(LAYER_RC) flow/finish.tcl
 INPUTS_gds          = $(FINAL_DB) flow/gds.py
-INPUTS_views        = $(FINAL_DB) flow/backend.mk constraints/func.sdc constraints/shift.sdc flow/common.tcl flow/finish.tcl
+INPUTS_views        = $(FINAL_DB) flow/backend.mk constraints/func.sdc constraints/shift.sdc flow/common.tcl $(LAYER_RC) flow/finish.tcl
 
 # ---------------------------------------------------------------- stages
 $(CTS_DB): $(BUILD)/cts.sha
@@ -83,11 +85,11 @@ $(GROUTE_DB): $(BUILD)/global_route.sha
 	  $(call run,$(OPENROAD) -no_init -exit flow/global_route.tcl,$(BUILD)/logs/global_route.log)
 
 $(DROUTE_DB): $(BUILD)/detail_route.sha
-	IN_DB=$(GROUTE_DB) OUT_DB=$@ REPORT_DIR=$(BUILD)/reports \
+	IN_DB=$(GROUTE_DB) OUT_DB=$@ REPORT_DIR=$(BUILD)/reports RCX=$(RCX) SCRATCH_DIR=$(SCRATCH) \
 	  $(call run,$(OPENROAD) -no_init -exit flow/detail_route.tcl,$(BUILD)/logs/detail_route.log)
 
 # Setup and hold misses left after routing are repaired on the routed
-# database with extracted parasitics, and every signal net rerouted.
+# database with extracted parasitics, and the changed nets rerouted.
 $(ECO_DB): $(BUILD)/timing_eco.sha
 	IN_DB=$(DROUTE_DB) OUT_DB=$@ REPORT_DIR=$(BUILD)/reports RCX=$(RCX) SCRATCH_DIR=$(SCRATCH) \
 	  $(call run,$(OPENROAD) -no_init -exit flow/timing_eco.tcl,$(BUILD)/logs/timing_eco.log)

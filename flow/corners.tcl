@@ -16,10 +16,11 @@ foreach lib [list $::env(FAST_CELL_LIB) {*}$::env(FAST_MACRO_LIBS)] {
 read_db $::env(IN_DB)
 
 # The flow's common settings load the libraries without corners, so only
-# their parasitic and layer lines are taken from them.
+# the layer values and the signal layers are taken from them.
+source $::env(LAYER_RC)
 set common [open $::env(FLOW_DIR)/common.tcl]
 foreach line [split [read $common] "\n"] {
-  if {[regexp {^(set_layer_rc|set_wire_rc|set signal_layers) } $line]} {
+  if {[regexp {^set signal_layers } $line]} {
     eval $line
   }
 }

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/buffer_chains.tcl
 
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -247,6 +248,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/slew_target.tcl
 estimate_parasitics -placement
 
 # Lead of each macro clock pin on the mean register arrival, late at the slow
@@ -283,6 +285,10 @@ report_clock_skew -setup > $report_dir/cts_skew.rpt
 # Setup is repaired before hold so that hold buffers see the final sizes. The
 # hold margin covers the change from estimated to extracted parasitics.
 repair_timing -setup -repair_tns 100 -verbose
+if {[remove_buffer_chains cts 3]} {
+  repair_timing -setup -repair_tns 100 -verbose
+  puts "cts: [llength [buffer_chains 3]] buffers left in chains"
+}
 repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 optimize_mirroring

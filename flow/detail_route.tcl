@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/extract.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -26,4 +27,4 @@ repair_routed_antennas $report_dir/antenna_detail_route.rpt $report_dir/detail_r
 router_markers detail_route $report_dir/detail_route_drc.rpt
 report_design_area
 
-write_db $::env(OUT_DB)
+write_and_extract detail_route route

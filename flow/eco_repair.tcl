@@ -12,6 +12,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/slew_target.tcl
 # Release B withdraws buf_1, inv_1 and dlygate4sd1_1, so repair leaves them out too.
 set_dont_use {sg13g2_buf_1 sg13g2_inv_1 sg13g2_dlygate4sd1_1 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
@@ -19,12 +20,12 @@ set block [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)
 
 # ---------------------------------------------------------------- misses on the routed layout
-# The timing ECO repaired on the parasitics of the routes that it then
-# replaced, so the new routes leave some misses (run 21: 22 slew and 29
-# capacitance misses, -0.63 ns). This round repairs on the new routes and
-# reroutes only the nets that it changes. It reads the previous stage's
-# extraction, because extraction in this session drops the router's patches
-# and the detailed router below then found 364,885 violations.
+# The timing ECO repaired on global-route estimates of the nets that it
+# changed, so their new routes can leave some misses. This round repairs on
+# the extraction of the new routes and reroutes only the nets that it
+# changes. It reads the previous stage's extraction, because extraction in
+# this session drops the router's patches and the detailed router below then
+# found 364,885 violations (run 22).
 read_spef -corner slow $::env(SCRATCH_DIR)/after_slow.spef
 read_spef -corner fast $::env(SCRATCH_DIR)/after_fast.spef
 report_slack eco_repair before
@@ -42,24 +43,9 @@ if {$slew_misses == 0 && $cap_misses == 0 && $setup_slack >= 0 && $hold_slack >=
 }
 
 # ---------------------------------------------------------------- repair
-# Each cell's master, place and connections are kept, so that every net of
-# a cell that the repair adds, removes, resizes, moves or reconnects (a pin
-# swap) is found afterwards.
-proc cell_signature {inst} {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend pins [[$iterm getMTerm] getName] [$net getName]
-    }
-  }
-  return [list [[$inst getMaster] getName] [$inst getLocation] $pins]
-}
-
-set before [dict create]
+set before [cell_signatures]
 set masters [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [cell_signature $inst]
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
@@ -107,54 +93,8 @@ puts "eco_repair: $index SRAM inputs buffered"
 legalize_changed $masters
 
 # ---------------------------------------------------------------- reroute of the changed nets
-set touched [dict create]
-set after [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set signature [cell_signature $inst]
-  dict set after $name 1
-  if {[dict exists $before $name] && [dict get $before $name] eq $signature} continue
-  foreach {pin net} [lindex $signature 2] {
-    dict set touched $net 1
-  }
-  if {[dict exists $before $name]} {
-    foreach {pin net} [lindex [dict get $before $name] 2] {
-      dict set touched $net 1
-    }
-  }
-}
-dict for {name signature} $before {
-  if {![dict exists $after $name]} {
-    foreach {pin net} [lindex $signature 2] {
-      dict set touched $net 1
-    }
-  }
-}
-# The router cannot read back its own wires at the off-grid pins of the
-# macros and ports (DRT-1010, "non-orthogonal wire"), so every net on them
-# is routed afresh too.
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set offgrid [expr {[llength [$net getBTerms]] > 0}]
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set offgrid 1
-    }
-  }
-  if {$offgrid} {
-    dict set touched [$net getName] 1
-  }
-}
-
-set rerouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr rerouted
-}
-puts "eco_repair: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added,\
-  $rerouted nets routed afresh"
+destroy_wires eco_repair [changed_nets $before]
+puts "eco_repair: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added"
 
 set overflow [route_checked eco_repair -end_incremental]
 require_no_overflow eco_repair $overflow

@@ -36,3 +36,103 @@ proc legalize_changed {masters} {
   puts "legalize_changed: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added,\
     $resized resized"
 }
+
+# ---------------------------------------------------------------- changed nets
+# Each cell's master, place and connections, so that every net of a cell
+# that a repair adds, removes, resizes, moves or reconnects is found.
+proc cell_signature {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+}
+
+proc cell_signatures {} {
+  set signatures [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set signatures [$inst getName] [cell_signature $inst]
+  }
+  return $signatures
+}
+
+proc changed_nets {before} {
+  set touched [dict create]
+  set after [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set signature [cell_signature $inst]
+    dict set after $name 1
+    if {[dict exists $before $name] && [dict get $before $name] eq $signature} continue
+    foreach {pin net} [lindex $signature 2] {
+      dict set touched $net 1
+    }
+    if {[dict exists $before $name]} {
+      foreach {pin net} [lindex [dict get $before $name] 2] {
+        dict set touched $net 1
+      }
+    }
+  }
+  dict for {name signature} $before {
+    if {![dict exists $after $name]} {
+      foreach {pin net} [lindex $signature 2] {
+        dict set touched $net 1
+      }
+    }
+  }
+  return [dict keys $touched]
+}
+
+# ---------------------------------------------------------------- wires the router cannot read
+# The detailed router's reader ends a path at a turn only when the point
+# after the turn is a plain one. Where that point carries a wire extension,
+# as at a pin's end, it joins the points on either side of the turn into one
+# diagonal segment and stops with DRT-1010. Such wires are routed afresh.
+proc unreadable_wires {} {
+  set names {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    set points {}
+    while {1} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} break
+      if {$op <= $odb::dbWireDecoder_VWIRE} {
+        set points {}
+      } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$op == $odb::dbWireDecoder_POINT_EXT && [llength $points] >= 2} {
+          lassign [lindex $points end-1] x0 y0
+          lassign [lindex $points end] x1 y1
+          if {($x0 == $x1) != ($x1 == [lindex $point 0])} {
+            lappend names [$net getName]
+            break
+          }
+        }
+        lappend points $point
+      }
+    }
+  }
+  return $names
+}
+
+# Wires of the changed nets, and the ones the router cannot read back, are
+# destroyed so that the next detailed route lays them afresh.
+proc destroy_wires {stage changed} {
+  set block [ord::get_db_block]
+  set unreadable [unreadable_wires]
+  set destroyed 0
+  foreach name [lsort -unique [concat $changed $unreadable]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  puts "$stage: [llength $changed] changed nets, [llength $unreadable] unreadable wires,\
+    $destroyed nets routed afresh"
+}

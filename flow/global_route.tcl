@@ -4,11 +4,13 @@
 
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/route_checks.tcl
+source $::env(FLOW_DIR)/buffer_chains.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/slew_target.tcl
 # Release B withdraws buf_1, inv_1 and dlygate4sd1_1, so repair leaves them out too.
 set_dont_use {sg13g2_buf_1 sg13g2_inv_1 sg13g2_dlygate4sd1_1 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
@@ -71,6 +73,10 @@ route_checked repair_design -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -verbose
+if {[remove_buffer_chains global_route 3]} {
+  repair_timing -setup -repair_tns 100 -verbose
+  puts "global_route: [llength [buffer_chains 3]] buffers left in chains"
+}
 repair_timing -hold -hold_margin 0.05 -verbose
 
 global_route -start_incremental

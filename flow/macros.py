@@ -118,9 +118,35 @@ def place(inst, direction, x, y):
     y = clear_gcell_boundary(y, inst.getMaster().getHeight(), direction)
     inst.setOrient(orientation_facing(inst.getMaster(), direction))
     inst.setLocation(x, y)
+    inst.setLocation(x, y + track_offset(inst))
     inst.setPlacementStatus("FIRM")
     placed.append((inst, direction))
     return inst.getBBox()
+
+
+# The pins are small Metal2 squares on one edge. With their centres on a
+# Metal3 track, every pin is reached by a via straight from its track; half a
+# pitch off, three macros had no pin on the routing grid (DRT-0418) and were
+# reached only by jogs from the nearest track.
+def track_offset(inst):
+    """Move in y, within half a track pitch, that puts the pin centres on a
+    Metal3 track."""
+    grid = block.findTrackGrid(block.getDataBase().getTech().findLayer("Metal3"))
+    origin, _, pitch = grid.getGridPatternY(0)
+    centres = set()
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        box = iterm.getBBox()
+        centres.add((box.yMin() + box.yMax()) // 2)
+    if len(centres) != 1:
+        sys.exit(f"macros: {inst.getName()} has pin centres at {len(centres)} heights")
+    residue = (centres.pop() - origin) % pitch
+    move = -residue if residue <= pitch // 2 else pitch - residue
+    box = inst.getBBox()
+    if box.yMin() + move < core.yMin() or box.yMax() + move > core.yMax():
+        move = move + pitch if move < 0 else move - pitch
+    return move
 
 
 def clear_gcell_boundary(y, height, direction):
