@@ -163,6 +163,7 @@ signoff: $$(FINAL_GDS) $(PLACED_RPT) $$(VIEW_FILES)
 # ---------------------------------------------------------------- back end
 -include flow/backend.mk
 -include flow/checks.mk
+-include flow/eco.mk
 
 clean:
 	rm -rf $(BUILD) $(SCRATCH)
