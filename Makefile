@@ -140,8 +140,9 @@ congestion_map: $(PLACED_RPT)
 	IN_DB=$(DETAIL_DB) IMAGE=$(BUILD)/reports/congestion.png CONGESTION=$(BUILD)/reports/congestion.rpt \
 	  $(OPENROAD) -python -exit flow/save_image.py
 
-# CI stops at global placement. Every step runs even after one fails, and a
-# missing sign-off configuration fails rather than being skipped.
+# CI stops at global placement, and times the ECO level's constraints there
+# on release B. Every step runs even after one fails, and a missing sign-off
+# configuration fails rather than being skipped.
 ci:
 	@failed=""; \
 	test -f signoff/$(DESIGN).toml || { echo "ci: signoff/$(DESIGN).toml is missing"; exit 1; }; \
@@ -149,6 +150,10 @@ ci:
 	$(MAKE) --no-print-directory global_place || failed="$$failed flow"; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(GLOBAL_DB) || failed="$$failed early"; \
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(GLOBAL_DB) || failed="$$failed floorplan"; \
+	$(SIGNOFF) validate signoff/$(DESIGN)_eco.toml || failed="$$failed eco_configuration"; \
+	tests/release_b_test.sh || failed="$$failed release_b_script"; \
+	$(MAKE) --no-print-directory release_b || failed="$$failed release_b"; \
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --early $(GLOBAL_DB) || failed="$$failed eco_early"; \
 	if [ -n "$$failed" ]; then echo "ci: FAIL in$$failed"; exit 1; fi; \
 	echo "ci: PASS"
 
