@@ -150,6 +150,7 @@ ci:
 	$(MAKE) --no-print-directory global_place || failed="$$failed flow"; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(GLOBAL_DB) || failed="$$failed early"; \
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(GLOBAL_DB) || failed="$$failed floorplan"; \
+	$(OPENROAD) -python -exit scripts/clock_gates.py $(GLOBAL_DB) || failed="$$failed clock_gates"; \
 	$(SIGNOFF) validate signoff/$(DESIGN)_eco.toml || failed="$$failed eco_configuration"; \
 	tests/release_b_test.sh || failed="$$failed release_b_script"; \
 	$(MAKE) --no-print-directory release_b || failed="$$failed release_b"; \
@@ -161,6 +162,7 @@ ci:
 # that synthesis wrote. The floorplan check runs on the placed design too.
 signoff: $$(FINAL_GDS) $(PLACED_RPT) $$(VIEW_FILES)
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(DETAIL_DB)
+	$(OPENROAD) -python -exit scripts/clock_gates.py $(FINAL_DB)
 	$(MAKE) --no-print-directory scan_shift
 	$(MAKE) --no-print-directory four_state
 	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) $(SIGNOFF_FLAGS)

@@ -827,7 +827,11 @@ the context blocks. Each group is centred in its room. The pins are 0.40 um
 wide and 1.00 um deep, eight routing tracks apart (3.36 um on Metal5,
 3.84 um on Metal4), so the groups need 128, 239, 315 and 73 um. Pins on the
 west and east edges use Metal5, a horizontal layer, and those on the south and
-north edges Metal4, a vertical one.
+north edges Metal4, a vertical one. Every port's centre lies on a track of its
+layer. The SRAM pins are small Metal2 squares on one edge of each macro, and
+the macros are moved by less than half a track pitch so that the pin centres
+lie on a Metal3 track and each pin is reached by a via straight from it. Half
+a pitch off, three macros had no pin on the routing grid (DRT-0418).
 
 9.6 Power grid
 --------------
@@ -898,12 +902,25 @@ fitted to the extraction of a routed run at the slow corner's scaling
 (capacitance times 1.12), so that repair sees what sign-off measures. Global
 routing repairs slew and capacitance with a margin of 15%.
 
-After detailed routing, two ECO rounds repair on extracted parasitics. The
-first routes every signal net afresh after its repair. The second repairs
-on the extraction of that layout and reroutes only the nets that it
-changes, with those on macro and port pins. Each round repairs slew and
-capacitance with a 10% margin, then setup, then hold with a margin of
-0.06 ns, and nets that a repair changes take the global-route estimate.
+Setup repair after the tree and at global routing can string rebuffer cells
+in series on a side path, each driving only the next (a chain of 12
+``buf_2`` cells added 1.4 ns to the worst path of run 24). Chains of three
+or more are removed and the path repaired again. Repair works to 0.8 ns of
+transition, a tenth of the period, since the cells' Liberty allows 2.5 ns
+and drive-1 gates were left on long nets.
+
+After detailed routing, two ECO rounds repair on extracted parasitics. Each
+reads the extraction of the stage before it, because an extraction in the
+session that later routes drops the router's patches. Each round repairs
+slew and capacitance with a 10% margin, then setup, then hold with a margin
+of 0.06 ns, and nets that a repair changes take the global-route estimate.
+A round then reroutes only the nets that it changed. The detailed router
+reads the other wires back, except where a path turns into a point that
+carries a wire extension: its reader then joins the points on either side of
+the turn into one diagonal segment and stops (DRT-1010). The rounds search
+every wire for that encoding and reroute the nets that hold it, and
+``tests/unreadable_wires_test.tcl`` shows the search finding such a wire.
+Each round is judged on the extraction taken after its reroute.
 
 10. Timing budgets
 ==================
@@ -978,6 +995,24 @@ corners, with hold also at the fast corner. The workload run prints
 steady state, after the pipeline fills, times 32 bits over the period, because
 32 bits in 8.51 ns is only 0.28 Mbit/s above the limit and a count from first
 input to last output would fall below it.
+
+Sign-off and the flow read the same views, as given in the following table.
+Without the corner entries, sign-off would read the copy of the cell Liberty
+that is installed with the flow scripts (revision 0.1.3), which times the worst
+paths of the frozen design about 0.25 ns faster than the kit's own (revision
+0.1.4), and that copy's views of the 1P 256x64 SRAM.
+
+==================== ======================================== ========================================
+View                 Flow                                     Sign-off
+==================== ======================================== ========================================
+cell Liberty         kit, at each corner                      kit, named by corner (``[[corner]]``)
+SRAM Liberty         kit, slow, typical, fast (-55 C)         kit, named by role (``[[macro]]``)
+technology, cell LEF kit                                      the routed database's copy of the kit's
+1P SRAM LEF and GDS  kit                                      kit, named under ``[[macro]]``
+extraction rules     kit, capacitance x 1.12 slow, x 0.88     kit file, scaled alike by sign-off
+                     fast
+release B            ``build/.../release_b`` copies            the same copies, ``lib`` and ``rcx``
+==================== ======================================== ========================================
 
 The project's floorplan check holds the placed design to the figures of
 section 9 (utilization, core and die ratio, margins, halos, macro
