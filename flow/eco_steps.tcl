@@ -2,14 +2,14 @@
 # eco_steps.tcl : repair and legalization steps of the ECO rounds
 # ============================================================================
 
-# The margins cover the change of the nets' routes in the reroute that
-# follows. Removing a buffer that repair_design added in the same session
-# stops the incremental global router (GRT-0013), so buffers stay. Rerouting
-# moved hold by up to 0.07 ns in run 22, which left one scan path 8 ps short
-# at sign-off with a margin of 0.03 ns.
+# The margins cover the change from the changed nets' estimates to the
+# extraction of their new routes. In run 26 a round that repaired setup to
+# zero read -0.033 ns once extracted, and hold moved by up to 0.018 ns.
+# Removing a buffer that repair_design added in the same session stops the
+# incremental global router (GRT-0013), so buffers stay.
 proc repair_routed {} {
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin 0.06 -verbose
 }
 
