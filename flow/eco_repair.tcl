@@ -59,10 +59,10 @@ set overflow [route_checked eco_repair_base]
 
 # Nets that the repair changes lose their extracted parasitics, and without
 # an estimate they counted no wire at all: run 21's repair saw +0.001 ns and
-# its extraction -0.879 ns. Changed nets take the placement estimate, since
-# the saved global routes miss the last antenna round's diodes (RSZ-0074 in
-# run 26), and every other net keeps its extracted values.
-estimate_parasitics -placement
+# its extraction -0.879 ns. Changed nets take the global-route estimate, and
+# every other net keeps its extracted values.
+refresh_diode_routes eco_repair_diodes
+estimate_parasitics -global_routing
 read_spef -corner slow $::env(SCRATCH_DIR)/after_slow.spef
 read_spef -corner fast $::env(SCRATCH_DIR)/after_fast.spef
 

@@ -136,3 +136,25 @@ proc destroy_wires {stage changed} {
   puts "$stage: [llength $changed] changed nets, [llength $unreadable] unreadable wires,\
     $destroyed nets routed afresh"
 }
+
+# ---------------------------------------------------------------- routes of the latest diodes
+# The global routes saved with the database miss the pins of diodes that the
+# last antenna round added, and a global-route estimate stopped on such a
+# net (RSZ-0074 in run 26). Each diode's pin is connected again, so that the
+# incremental global route lays its net again with the diode.
+proc refresh_diode_routes {label} {
+  global_route -start_incremental
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      $iterm disconnect
+      $iterm connect $net
+      incr count
+    }
+  }
+  set overflow [route_checked $label -end_incremental]
+  puts "$label: $count diode pins connected again, overflow $overflow"
+}

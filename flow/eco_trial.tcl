@@ -43,6 +43,7 @@ proc path_class {endpoint} {
     pointer_*        update_loop
     u_counters.*     counter_path
     status_*         status_path
+    port_*           register_read
     *scan_out*       scan_port
   } {
     if {[string match $pattern $endpoint]} {

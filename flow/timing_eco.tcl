@@ -36,12 +36,12 @@ source $::env(FLOW_DIR)/route_layers.tcl
 set overflow [route_checked eco_base]
 
 # Nets that the repair changes lose their extracted parasitics, and without
-# an estimate they count no wire at all, so they take the placement estimate
-# on the fitted layer values. Every other net keeps its extracted values.
-# The global routes saved with the database miss the diodes of the last
-# antenna repair, and a global-route estimate stopped on such a net (RSZ-0074
-# in run 26).
-estimate_parasitics -placement
+# an estimate they count no wire at all, so they take the global-route
+# estimate. Every other net keeps its extracted values. The placement
+# estimate was no substitute: run 27's first round repaired to +0.05 ns on
+# it and read -0.36 ns once extracted.
+refresh_diode_routes eco_diodes
+estimate_parasitics -global_routing
 read_spef -corner slow $::env(SCRATCH_DIR)/route_slow.spef
 read_spef -corner fast $::env(SCRATCH_DIR)/route_fast.spef
 
