@@ -11,7 +11,8 @@ timing budgets across boundaries and corners, the clock and power plans, and
 the hazards of the design itself. Each finding below is stated with the case
 that fails, and the fix now stands in the Tulcea-PFM Specification and Plan
 or the Tulcea-PFM Interface Specification. Rows 1 to 11 come from the first
-review, and rows S1 to S3 from a second review of the revised plan. Section
+review, rows S1 to S3 from a second review of the revised plan, and rows C1
+to C5 from the review of the closure and ECO plan. Section
 numbers refer to the Specification and Plan unless another document is
 named.
 
@@ -208,4 +209,61 @@ The findings are listed in the following table.
        of the placed instances. It rejected the netlist of run 07 at 9.78%,
        which the fault patch that lets synthesis use the drive-1 buffer and
        inverter rebuilds, and counted none of the 31,597 instances of run 14.
-       The changed-instance count of the ``pfm_eco`` sign-off.
+       The ECO's own change count, ``scripts/eco_changes.py`` (row C2).
+   * - C1
+     - Every ECO round reroutes the nets on macro and port pins
+     - The detailed router stopped with DRT-1010 on wires that it had laid
+       itself, so each round routed about 3,200 nets on macro and port pins
+       afresh besides the changed ones, which moved hold by up to 0.07 ns
+       against a repair margin of 0.06 ns and gave back setup.
+     - serious
+     - The router's reader misreads one encoding, a turn into a point that
+       carries a wire extension. Each round now reroutes only the nets that
+       it changed and those whose wires hold that encoding, of which the
+       routed databases of runs 24 and 27 have none. The macro pins lie on
+       Metal3 tracks (section 9.5). Setup and hold margins follow the
+       measured movement (section 9.8).
+     - ``tests/unreadable_wires_test.tcl``; the ECO rounds of run 27
+       (runs/26_kit_views.rst).
+   * - C2
+     - The ECO's changed share and withdrawn-cell count cannot be sign-off
+       goals
+     - No sign-off figure counts the frozen instances as the 15% budget
+       does, and a formula goal would be recorded and held to 2% of one
+       build's value.
+     - serious
+     - Both are the project's own scripts, run by make on the frozen and
+       ECO databases of one build: ``scripts/eco_changes.py`` and
+       ``scripts/withdrawn_cells.py``.
+     - ``tests/eco_checks_test.sh``, which shows each script failing on a
+       bad copy of a routed database.
+   * - C3
+     - Release B lands on the UPDATE loop, which has no margin
+     - About 1 mm of the loop's wire gains 17 to 21 fF, 0.10 to 0.17 ns at
+       the slow corner.
+     - serious
+     - The release B trial times the frozen database on release B views
+       (section 11), and the exit condition for the frozen design is a
+       scratch ECO that reaches non-negative slack on them.
+     - ``make eco_trial`` and the scratch ECO of run 28
+       (runs/26_kit_views.rst).
+   * - C4
+     - An SRAM output between 58 and 64 fF passes the frozen sign-off and
+       fails at release B
+     - Release B raises the wire share of every output load by 10% on top
+       of the slow corner's 1.12, and the resizer does not repair the
+       outputs' 64 fF limit.
+     - serious
+     - The trial lists every SRAM output over 58 fF on the release B slow
+       extraction, and the ECO's first round buffers each of them beside its
+       pin (``flow/eco_release_b.tcl``).
+     - ``make eco_trial`` and the first ECO round of run 28.
+   * - C5
+     - Nothing holds the ECO's macros and pins to the frozen database's
+     - Sign-off's ``[frozen]`` keeps ports, pins and outline, but not the
+       macro placement while standard cells are legalized.
+     - minor
+     - ``scripts/frozen_geometry.py`` compares every macro's origin and
+       orientation and every pin's shapes between the two databases.
+     - ``tests/eco_checks_test.sh`` (a macro moved by 0.48 um and a pin
+       box shifted both fail).

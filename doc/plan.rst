@@ -983,6 +983,39 @@ where the check rejected the layout, and 7.10% once placed. Run 14, the latest p
 run, has none of them among its 31,597 instances. The frozen design keeps its
 RTL, scripts and database.
 
+The release B script, ``scripts/release_b.py``, writes the copy into
+``build/.../release_b``: the cell Liberty at every corner and the cell LEF
+without the three cells, the extraction rules with every capacitance of
+Metal1 to Metal5 raised by 10%, and the flow's layer values raised alike. The
+rules keep the kit's file name, ``IHP_rcx_patterns.rules``, so that sign-off
+scales them by 1.12 at the slow corner and 0.88 at the fast one, on top of
+the 10%. The script stops on a kit file that lacks a cell or a layer that it
+expects, and ``tests/release_b_test.sh`` shows it doing so.
+
+``make eco_trial`` times the routed frozen database, unchanged, on the
+release B views at every corner in each mode, sorts the failing endpoints
+into the path classes of section 10, and lists every SRAM output whose load
+exceeds 58 fF on the slow extraction. ``make eco`` then runs the ECO on the
+same build:
+
+=================== ================================================================
+Stage               Work
+=================== ================================================================
+eco_release_b       fill removed, withdrawn cells swapped, repair on the trial's
+                    extraction, SRAM outputs over 58 fF buffered, changed nets rerouted
+eco_antennas        antenna repair, then extraction on the release B rules
+eco_repair          repair on that extraction, slow SRAM inputs buffered, changed
+                    nets rerouted, extraction
+finish, eco_gds     fill, final database, netlist and GDS
+=================== ================================================================
+
+``make eco_checks`` runs the ECO's own checks on the frozen and ECO databases
+of one build: ``scripts/eco_changes.py`` (at most 15% of the frozen
+instances added, removed, resized or moved), ``scripts/withdrawn_cells.py``
+(none of the three cells in the ECO database and netlist) and
+``scripts/frozen_geometry.py`` (every macro's origin and orientation and
+every pin's shapes as frozen).
+
 12. Sign-off
 ============
 

@@ -12,7 +12,6 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
-source $::env(FLOW_DIR)/slew_target.tcl
 # Release B withdraws buf_1, inv_1 and dlygate4sd1_1, so repair leaves them out too.
 set_dont_use {sg13g2_buf_1 sg13g2_inv_1 sg13g2_dlygate4sd1_1 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
@@ -36,11 +35,15 @@ set hold_slack  [worst_slack -min]
 puts "eco_repair: $slew_misses slew and $cap_misses capacitance misses,\
   setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns"
 
+# The round runs only for a miss of the Liberty's limits or of slack, since
+# each reroute moves slack: in run 27a a round run for the flow's own slew
+# target took setup from +0.010 to -0.113 ns.
 if {$slew_misses == 0 && $cap_misses == 0 && $setup_slack >= 0 && $hold_slack >= 0} {
   puts "eco_repair: nothing to repair"
   write_db $::env(OUT_DB)
   return
 }
+source $::env(FLOW_DIR)/slew_target.tcl
 
 # ---------------------------------------------------------------- repair
 set before [cell_signatures]
