@@ -41,7 +41,7 @@ puts "eco_repair: $slew_misses slew and $cap_misses capacitance misses,\
 if {$slew_misses == 0 && $cap_misses == 0 && $setup_slack >= 0 && $hold_slack >= 0} {
   puts "eco_repair: nothing to repair"
   write_db $::env(OUT_DB)
-  return
+  exit
 }
 source $::env(FLOW_DIR)/slew_target.tcl
 
