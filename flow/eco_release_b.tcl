@@ -57,7 +57,7 @@ pin_access
 source $::env(FLOW_DIR)/route_layers.tcl
 set overflow [route_checked eco_release_b_base]
 
-refresh_global_routes eco_release_b_refresh
+refresh_diode_routes eco_release_b_diodes
 estimate_parasitics -global_routing
 read_spef -corner slow $::env(SCRATCH_DIR)/trial_slow.spef
 read_spef -corner fast $::env(SCRATCH_DIR)/trial_fast.spef

@@ -64,7 +64,7 @@ set overflow [route_checked eco_repair_base]
 # an estimate they counted no wire at all: run 21's repair saw +0.001 ns and
 # its extraction -0.879 ns. Changed nets take the global-route estimate, and
 # every other net keeps its extracted values.
-refresh_global_routes eco_repair_refresh
+refresh_diode_routes eco_repair_diodes
 estimate_parasitics -global_routing
 read_spef -corner slow $::env(SCRATCH_DIR)/after_slow.spef
 read_spef -corner fast $::env(SCRATCH_DIR)/after_fast.spef

@@ -137,23 +137,26 @@ proc destroy_wires {stage changed} {
     $destroyed nets routed afresh"
 }
 
-# ---------------------------------------------------------------- global routes of every net
-# The global routes saved with the database can miss pins that a later step
-# connected, and a global-route estimate stops on such a net (RSZ-0074 in run
-# 26 on an antenna diode, and in run 27's release B ECO on a buffer's net
-# after the diodes alone were refreshed). One pin of every signal net is
-# connected again, so that the incremental global route lays every net again.
-proc refresh_global_routes {label} {
+# ---------------------------------------------------------------- routes of the latest diodes
+# The global routes saved with the database miss the pins of diodes that the
+# last antenna round added, and a global-route estimate stopped on such a
+# net (RSZ-0074 in run 26). Each diode's pin is connected again, so that the
+# incremental global route lays its net again with the diode. Laying every
+# net again instead stopped the next repair in the global router (GRT-0183,
+# a heap underflow on a two-pin net, in run 27's release B ECO).
+proc refresh_diode_routes {label} {
   global_route -start_incremental
   set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm eq ""} continue
-    $iterm disconnect
-    $iterm connect $net
-    incr count
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      $iterm disconnect
+      $iterm connect $net
+      incr count
+    }
   }
   set overflow [route_checked $label -end_incremental]
-  puts "$label: $count nets routed again globally, overflow $overflow"
+  puts "$label: $count diode pins connected again, overflow $overflow"
 }

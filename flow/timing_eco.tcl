@@ -40,7 +40,7 @@ set overflow [route_checked eco_base]
 # estimate. Every other net keeps its extracted values. The placement
 # estimate was no substitute: run 27's first round repaired to +0.05 ns on
 # it and read -0.36 ns once extracted.
-refresh_global_routes eco_refresh
+refresh_diode_routes eco_diodes
 estimate_parasitics -global_routing
 read_spef -corner slow $::env(SCRATCH_DIR)/route_slow.spef
 read_spef -corner fast $::env(SCRATCH_DIR)/route_fast.spef
