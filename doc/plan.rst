@@ -912,8 +912,12 @@ and drive-1 gates were left on long nets.
 After detailed routing, two ECO rounds repair on extracted parasitics. Each
 reads the extraction of the stage before it, because an extraction in the
 session that later routes drops the router's patches. Each round repairs
-slew and capacitance with a 10% margin, then setup, then hold with a margin
-of 0.06 ns, and nets that a repair changes take the global-route estimate.
+slew and capacitance with a 10% margin, then setup with a margin of 0.05 ns,
+then hold with a margin of 0.06 ns, the movements measured from estimate to
+extraction in run 26. Nets that a repair changes take the global-route
+estimate, after the nets of the last antenna round's diodes are routed again
+globally. The second round runs only for a miss of the Liberty's limits or
+of slack.
 A round then reroutes only the nets that it changed. The detailed router
 reads the other wires back, except where a path turns into a point that
 carries a wire extension: its reader then joins the points on either side of

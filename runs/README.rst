@@ -46,10 +46,18 @@ Run    Stage reached        WNS (ns)      TNS (ns)       Hold (ns)   Overflow  D
 23     sign-off             +0.059        0              +0.030      0         0      1,627,543
 24     sign-off             +0.065        0              +0.028      0         0      1,627,639
 25     sign-off             +0.072        0              +0.030      0         0      1,627,401
+26a    ECO, stopped         +0.006        0              +0.042      0         0      not kept
+26b    timing sign-off      -0.033        -0.033         +0.044      0         0      not kept
+27a    sign-off             +0.010        0              +0.043      0         0      1,649,869
+27b    timing sign-off      +0.048        0              +0.044      0         0      not kept
+28     global route         -1.088        -58.34         -0.111      0         n/a    not kept
 =====  ===================  ============  =============  ==========  ========  =====  ===============
 
 DRC is not counted before routing. Run 25 is the clean rebuild of run 24's flow
-(runs/22_fitted_parasitics.rst, section 9).
+(runs/22_fitted_parasitics.rst, section 9). From run 26, sign-off reads the
+kit's own cell Liberty (revision 0.1.4), and each pair a and b is two clean
+builds of one commit; run 26a's row is the flow's extraction after the first
+ECO round, where its second round stopped.
 
 2. Records
 ==========
@@ -97,8 +105,11 @@ DRC is not counted before routing. Run 25 is the clean rebuild of run 24's flow
   for far SRAM outputs and slow SRAM inputs, the second ECO round, and the
   whole sign-off runs of runs 23 to 25 (SIGNOFF PASS for 24 and 25, where
   run 25 is a clean rebuild).
+- 26_kit_views.rst: runs 26 to 28 with sign-off on the kit's own views,
+  buffer chains and repair targets, ECO rounds that reroute only what they
+  change, the repeatability of two clean builds, and the release B trial.
 
-The picture layout.png shows the routed layout of run 24 from its GDS.
+The picture layout.png shows the routed layout of run 27a from its GDS.
 The picture placed.png shows the floorplan of run 14 on the reference
 build: macros in blue with their keep-outs in orange and their channels
 hatched in yellow, standard cells in black, TopMetal1 straps in red, Metal5
