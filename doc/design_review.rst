@@ -245,8 +245,9 @@ The findings are listed in the following table.
      - The release B trial times the frozen database on release B views
        (section 11), and the exit condition for the frozen design is a
        scratch ECO that reaches non-negative slack on them.
-     - ``make eco_trial`` and the scratch ECO of run 28
-       (runs/26_kit_views.rst).
+     - ``make eco_trial`` and the scratch ECO on run 27a
+       (runs/26_kit_views.rst, sections 7 to 9). Open: the trial read
+       -0.294 ns and the ECO ended at -0.207 ns.
    * - C4
      - An SRAM output between 58 and 64 fF passes the frozen sign-off and
        fails at release B
@@ -257,7 +258,8 @@ The findings are listed in the following table.
      - The trial lists every SRAM output over 58 fF on the release B slow
        extraction, and the ECO's first round buffers each of them beside its
        pin (``flow/eco_release_b.tcl``).
-     - ``make eco_trial`` and the first ECO round of run 28.
+     - ``make eco_trial`` on run 27a, which listed one output at 58.6 fF,
+       and the scratch ECO's first round, which buffered it.
    * - C5
      - Nothing holds the ECO's macros and pins to the frozen database's
      - Sign-off's ``[frozen]`` keeps ports, pins and outline, but not the
