@@ -33,7 +33,7 @@ ECO; later commits change documents and comments, and no stage's function.
 | Placed instances | about 30,000 | 31,686 placed before the clock tree, 35,337 routed | run 27a |
 | Release B cells in the frozen design | at most 8% (specification) | 0 placed, 0 routed | run 27a |
 | Signal layers | Metal1 to Metal5 | no net above Metal5 | run 27a, sign-off |
-| Static IR drop | at most 3% per rail | passed | run 27a, sign-off |
+| Static IR drop | at most 3% per rail | 0.056% (0.67 mV), fed over the TopMetal1 pins | run 27a, sign-off |
 | Power, typical corner | | 74.7 mW on the workload run | run 27a, sign-off |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed; frozen, rebuilt, levels, faults and record do not apply | run 27a (whole run with `--record`) |
 | Release B, frozen database timed on it | (exit condition of the closure) | -0.294 ns, TNS -5.11 ns, hold met | run 27a, `make eco_trial` |
@@ -52,7 +52,7 @@ Closed:
   with the rows of the closure and ECO review (C1 to C5).
 - The reference model (model/), the ten generated cases in tests/cases/, and the RTL of every unit at full size.
 - The testbench: all twelve runs pass on the RTL and, in the whole sign-off run, on both netlists; line and branch
-  coverage is 100%, and the mutant bars pass.
+  coverage is 100%, and the mutant bars pass (29 of 30 at the default seed, 20 of 20 in control logic).
 - The whole flow under make, from synthesis to a routed, filled GDS, with two ECO rounds that reroute only the nets
   they change, and the hand-off views.
 - Sign-off on the kit's own views: the whole run of run 27a with `--record` gave SIGNOFF PASS and wrote
