@@ -5,48 +5,238 @@ Tulcea-PFM Integration Notes
 1. Block
 ========
 
-Tulcea-PFM is delivered as one hard block, ``pfm``, with GDS, LEF, Liberty,
-netlist, SPEF and SDC views built by the project's Makefile. The die is a
-1.4:1 rectangle of 1,963.20 x 1,402.38 um, derived from the frozen netlist's
-cell area as the Tulcea-PFM Specification and Plan, section 9.2, describes,
-and the LEF view gives its outline. The ports and registers are specified in
-the Tulcea-PFM Interface Specification.
+1.1 Levels
+----------
 
-Inside the block the nine SRAM macros stand unrotated in facing pairs, the
-four hunt macros along the west edge and the context and counter macros along
-the east edge, with the logic between them (Specification and Plan, section
-9.3). The LEF view obstructs every layer that the block uses, Metal1 to
-TopMetal1, over its whole area, so chip wires cross it only on TopMetal2.
+Tulcea-PFM is delivered as one hard block, top module ``pfm_top``, at two
+levels of the same design. Level ``pfm`` is the frozen design on the installed
+IHP SG13G2 kit. Level ``pfm_eco`` is the same database after the release B
+ECO (section 9), timed on release B's views. Release B withdraws
+``sg13g2_buf_1``, ``sg13g2_inv_1`` and ``sg13g2_dlygate4sd1_1`` and raises
+wire capacitance by 10% on Metal1 to Metal5. The release B script,
+``scripts/release_b.py``, writes that copy of the kit into the build folder
+at build time, and it is delivered with the ECO's views so that the chip times
+on the same copy. The ports and registers are specified in the Tulcea-PFM
+Interface Specification.
 
-The Liberty and SPEF views exist for the slow, typical and fast corners, each
-written with only its own corner loaded. The SPEF capacitance is scaled as the
-sign-off scales it, by 1.12 at the slow corner and 0.88 at the fast one.
+1.2 Views
+---------
 
-A framer carries three instances, one for each group of 64 tributaries of its
-OC-192/STM-64 line. The three are identical and use the same views.
+The frozen views are written by ``make views`` into ``build/pfm/views/``. The
+ECO's views will be written by ``make eco_views`` into
+``build/pfm/eco/views/`` under the same file names. They do not exist yet,
+because the production ECO has not been run. The views of both levels are
+given in the following table.
 
-2. Clocks
+================== ========================== =============================== ===================================
+View               File                       ``pfm``                         ``pfm_eco``
+================== ========================== =============================== ===================================
+GDS                ``pfm_top.gds``            frozen layout, kit cells        ECO layout, kit cells
+                                              and SRAMs                       and SRAMs
+LEF abstract       ``pfm_top.lef``            frozen layout                   ECO layout, same outline,
+                                                                              pins and obstructions
+Liberty, slow      ``pfm_top_slow.lib``       kit, 1.08 V, 125 C              release B, 1.08 V, 125 C
+Liberty, typical   ``pfm_top_typ.lib``        kit, 1.20 V, 25 C               release B, 1.20 V, 25 C
+Liberty, fast      ``pfm_top_fast.lib``       kit, 1.32 V, -40 C              release B, 1.32 V, -40 C
+netlist            ``pfm_top.v``              frozen netlist                  ECO netlist
+SPEF, slow         ``pfm_top_slow.spef``      kit rules, capacitance x 1.12   release B rules, capacitance x 1.12
+SPEF, typical      ``pfm_top_typ.spef``       kit rules                       release B rules
+SPEF, fast         ``pfm_top_fast.spef``      kit rules, capacitance x 0.88   release B rules, capacitance x 0.88
+SDC, function      ``pfm_top_func.sdc``       ``constraints/func.sdc``        the same file
+SDC, scan shift    ``pfm_top_shift.sdc``      ``constraints/shift.sdc``       the same file
+release B script   ``scripts/release_b.py``   not used                        beside the views
+================== ========================== =============================== ===================================
+
+Each corner's Liberty and SPEF are written in a session that loads only that
+corner, because with several corners loaded the timing model mixes their
+clock-to-output times. The SPEF is extracted with the OpenRCX pattern rules
+and its capacitance scaled as sign-off scales it. The Liberty models are timed
+in mode ``func`` with propagated clocks. In ``pfm_eco`` the cell Liberty and
+the extraction rules are release B's, and the SRAM views are the kit's, which
+release B leaves unchanged. The SRAM fast views are characterized at -55 C.
+
+The SDC views are the block's own constraints. They source the sign-off
+installation's ``/opt/signoff/sdc.tcl`` to find the mean clock arrival at the
+block's registers, so they apply to the block's netlist and SPEF and not to
+the chip.
+
+1.3 Outline and macros
+----------------------
+
+The die of run 27a is 1,963.20 x 1,402.38 um (2.753 mm2), a ratio of 1.3999.
+The floorplan derives it from the frozen netlist's cell area (Tulcea-PFM
+Specification and Plan, section 9.2), and the ECO keeps it. The core lies
+21.12 um inside the west and east edges and 15.12 um inside the south and
+north edges. The LEF view obstructs Metal1 to TopMetal1 over the whole block,
+so chip wires cross it only on TopMetal2.
+
+Every SRAM macro stands unrotated, in R0 or MX, so that its pin edge is
+horizontal (Specification and Plan, section 9.3). Eight of the nine stand in
+four facing pairs across channels that open into the logic band. The four hunt
+macros form two pairs in a column against the west and north core edges. At
+the east edge the three context macros stand level with the middle of the hunt
+column, banks 1 and 2 as a pair and bank 0 alone below them with its pins down
+toward the band. The two counter macros form a pair in the south-east corner.
+Run 27a's routed database holds the macros in these places and orientations.
+
+2. Pins
+=======
+
+The 214 signal pins sit on the die edge in four groups, one to an edge. Every
+pin is 0.40 um wide along the edge and 1.00 um deep, on Metal5 on the west and
+east edges and on Metal4 on the south and north edges, with its centre on a
+track of its layer. Neighbouring pins are eight tracks apart, 3.36 um on
+Metal5 and 3.84 um on Metal4. The groups are given in the following table for
+the block in R0. The extents run from the outer side of the first pin to that
+of the last, in um from the block's south-west corner, as run 27a's LEF view
+gives them. The ECO moves no pin, so they hold for both levels.
+
+====== ====== ===== ===================== ==================================================
+Edge   Layer  Pins  Extent (um)           Ports from the south or west end
+====== ====== ===== ===================== ==================================================
+west   Metal5 39    y 100.18 to 228.26    ``dm_chan``, ``dm_data``, ``dm_valid``
+east   Metal5 72    y 363.94 to 602.90    ``pd_chan``, ``pd_data``, ``pd_frame_start``,
+                                          ``pd_oh_mask``, ``pd_valid``
+south  Metal4 83    x 431.80 to 747.08    ``irq``, ``reg_clk``, ``reg_rst_n``, ``rp_ack``,
+                                          ``rp_addr``, ``rp_rdata``, ``rp_req``,
+                                          ``rp_wdata``, ``rp_write``, ``sec_strobe``
+north  Metal4 20    x 936.28 to 1,009.64  ``scan_in``, ``scan_en``, ``test_mode``, ``clk``,
+                                          ``rst_n``, ``scan_out``
+====== ====== ===== ===================== ==================================================
+
+The ports follow one another without gaps in the order listed, and each bus
+has its highest bit at the south or west end of its run. The input pins lie
+below the hunt macros, the output pins between the counter and context
+macros, the register-port pins between the west core edge and the counter
+macros, and the clock and test pins over the logic band between the hunt and
+context macros. The LEF obstruction covers the pins, so each pin is reached
+from outside the outline on its own layer.
+
+The demapper should sit to the west and the payload demultiplexer to the east
+of each instance, because the input and output budgets (section 5) leave
+little room for long chip wires. The block may be placed in R0, MX, MY or
+R180. It must not be turned by 90 degrees, because its TopMetal1 supply
+straps must stay vertical under the chip's horizontal TopMetal2.
+
+3. Power
+========
+
+The supply pins ``VDD`` and ``VSS`` are vertical TopMetal1 straps that run
+over the whole core, within y 14.49 um to 1,387.89 um. They are given in the
+following table. Each ``VDD`` strap lies 4.00 um east of a ``VSS`` strap.
+
+======= ========= ========== ========== ====== =======================
+Pin     Layer     Width (um) Pitch (um) Straps First strap, x (um)
+======= ========= ========== ========== ====== =======================
+``VSS`` TopMetal1 4.00       30.00      65     29.12 to 33.12
+``VDD`` TopMetal1 4.00       30.00      65     37.12 to 41.12
+======= ========= ========== ========== ====== =======================
+
+The chip connects the straps with its own TopMetal2 straps, run east-west
+across the block. The block draws no TopMetal2, so that layer is left entirely
+to the chip, and it routes no signal above Metal5. Where two TopMetal2 lines
+run side by side for more than 50 um and one of them is wider than 5.0 um,
+they must be at least 5.0 um apart (the kit's rule TM2.bR). This holds over
+the block as elsewhere, for the chip's power straps too.
+
+The block's share of the static IR drop budget is 3% of the supply on each
+rail (36 mV at 1.2 V), measured from its TopMetal1 pins at the workload's
+power. The drop of the chip's distribution down to those pins adds to it, so
+the chip must hold its own distribution to the chip's total budget less the
+block's 3%. The sign-off of run 27a measured 0.67 mV (0.06%) on the worse
+rail, with 74.7 mW at the typical corner on the workload run and the grid fed
+over its TopMetal1 pins.
+
+4. Clocks
 =========
 
-The block has two clock inputs, listed in the following table. They need no
-relation to each other, and every crossing between them is inside the block.
+The block has two clock inputs, given in the following table with their
+periods and the uncertainty that the block was timed with.
 
-=========== ================ ================ =========================================
-Clock       Function         Scan shift       Entry and use
-=========== ================ ================ =========================================
-``clk``     117.5 MHz        25 MHz           north edge. Samples ``dm_*`` and
-                                              ``sec_strobe``, drives ``pd_*``
-``reg_clk`` 62.5 MHz         25 MHz           south edge. Samples ``rp_*`` inputs,
-                                              drives ``rp_rdata``, ``rp_ack``, ``irq``
-=========== ================ ================ =========================================
+=========== ===== ============ ============ ============ ============
+Clock       Edge  Function     Scan shift   Setup        Hold
+                                            uncertainty  uncertainty
+=========== ===== ============ ============ ============ ============
+``clk``     north 8.51 ns      40.0 ns      0.25 ns      0.05 ns
+                  (117.5 MHz)  (25 MHz)
+``reg_clk`` south 16.0 ns      40.0 ns      0.40 ns      0.05 ns
+                  (62.5 MHz)   (25 MHz)
+=========== ===== ============ ============ ============ ============
 
-``sec_strobe`` must be generated in the ``clk`` domain, because it is timed as
-a ``clk`` input (4.7 ns after the edge), and only its rising edges count. The
-three instances may share ``clk``, ``reg_clk`` and ``sec_strobe``. The clock
-insertion delays to use at the chip level are those of the block's Liberty
-view.
+The two clocks need no relation to each other, and every crossing between
+them is inside the block. ``sec_strobe`` must be generated in the ``clk``
+domain, because it is timed as a ``clk`` input, and only its rising edges
+count. The three instances may share ``clk``, ``reg_clk`` and
+``sec_strobe``.
 
-3. Resets
+The Liberty views carry the clock insertion delay as two arcs on each clock
+pin, ``min_clock_tree_path`` and ``max_clock_tree_path``, with a rise and a
+fall value each. The arcs start at the block's clock pin, and the source
+latency outside the block is left to the chip. The values in run 27a's views
+are given in the following table, with the input capacitance of the pin and,
+for comparison, the mean arrival at the block's registers that the sign-off
+of run 27a measured.
+
+=========== ======= ================= ================= ============ =============
+Clock       Corner  Min, rise / fall  Max, rise / fall  Mean at      Pin (pF)
+                    (ns)              (ns)              registers
+                                                        (ns)
+=========== ======= ================= ================= ============ =============
+``clk``     slow    2.232 / 2.146     2.986 / 2.971     2.546        0.2046
+``clk``     typical 1.409 / 1.353     1.960 / 1.961     1.613        0.1889
+``clk``     fast    0.937 / 0.909     1.376 / 1.378     1.093        0.1738
+``reg_clk`` slow    0.972 / 0.910     1.088 / 1.047     1.033        0.0851
+``reg_clk`` typical 0.611 / 0.566     0.694 / 0.660     0.652        0.0822
+``reg_clk`` fast    0.400 / 0.374     0.461 / 0.442     0.431        0.0799
+=========== ======= ================= ================= ============ =============
+
+The views were written with the functional SDC, which sets ``sg13g2_buf_2``
+as the driving cell of every input, the clock pins included. Every arc of the
+views is related to a clock pin and so contains that cell's delay into the
+clock pin's capacitance, the insertion delays above among them. Chip timing
+with these views therefore counts two drivers into each clock pin, the chip's
+own and the SDC's. No views without that driving cell have been written yet.
+The ECO may move the clock of single registers (section 9), so ``pfm_eco`` is
+timed with the insertion delays of its own Liberty views.
+
+5. Port budgets
+===============
+
+The block was closed against the port budgets given in the following table,
+which both SDC files set alike for the functional ports. Every minimum delay
+is 0.0 ns.
+
+=========================== ==================================== =========== =========== ===========
+Interface                   Ports                                Clock       Input (ns)  Output (ns)
+=========================== ==================================== =========== =========== ===========
+demapper input              ``dm_data``, ``dm_chan``,            ``clk``     3.8
+                            ``dm_valid``
+strobe                      ``sec_strobe``                       ``clk``     4.7
+payload output              ``pd_*``                             ``clk``                 3.4
+register port               ``rp_req``, ``rp_write``,            ``reg_clk`` 8.0
+                            ``rp_addr``, ``rp_wdata``
+register port               ``rp_rdata``, ``rp_ack``             ``reg_clk``             8.0
+interrupt                   ``irq``                              ``reg_clk``             4.7
+scan chains 0 to 6, func    ``scan_in[6:0]``, ``scan_out[6:0]``  ``clk``     3.8         3.4
+scan chain 7, func          ``scan_in[7]``, ``scan_out[7]``      ``reg_clk`` 8.0         8.0
+scan chains, shift          ``scan_in``, ``scan_out``            per chain   10.0        10.0
+=========================== ==================================== =========== =========== ===========
+
+Each budget counts from the mean arrival of its clock at the block's
+registers, as sign-off measures port budgets, and not from the clock pin. For
+the budgets to hold between registers on either side, the chip's clock tree
+balances each clock pin of the block against the chip's registers with the
+insertion delay of the Liberty view (section 4). Every input is driven by
+``sg13g2_buf_2`` and every output is loaded with 0.020 pF in both modes. The
+views carry no transition or capacitance limit at the pins, so the chip keeps
+its drive and load near these values or times the difference itself.
+
+Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0, and mode ``shift``
+holds both at 1. Each reset pin is bounded inside the block by one period of
+its clock in ``func`` (8.51 ns for ``rst_n``, 16.0 ns for ``reg_rst_n``) and
+by 40.0 ns in ``shift``, with no removal check.
+
+6. Resets
 =========
 
 The two resets are active low, asserted asynchronously and released through a
@@ -54,12 +244,12 @@ two-flop synchronizer inside the block, so the chip may release them at any
 time. Their minimum lengths are given in the following table.
 
 ============= ========== ==============================================
-Reset         Minimum    Effect
+Reset         Minimum    Clears
 ============= ========== ==============================================
-``rst_n``     80 ns      core: configuration, status, counters, words in
-                         flight. 512 ``clk`` cycles (4.36 us) of memory
-                         clearing follow the release
-``reg_rst_n`` 80 ns      register port only, monitoring goes on
+``rst_n``     80 ns      the core's configuration, status, counters and
+                         words in flight, followed by 512 ``clk`` cycles
+                         (4.36 us) of memory clearing after the release
+``reg_rst_n`` 80 ns      the register port only, and monitoring goes on
 ============= ========== ==============================================
 
 Each reset may be asserted alone, and the other domain keeps running. The
@@ -68,65 +258,19 @@ core is clearing its memories. In ``test_mode`` the synchronizers are
 bypassed and the reset pins drive the flops directly, so the tester controls
 them during shift.
 
-4. Pins
-=======
-
-The pins of each interface group sit on one edge, as given in the following
-table, for the block placed in R0. Each group is centred in the part of its
-edge given in the last column, and the positions listed are those of the
-planned die, measured from its south-west corner.
-
-=============================================== ===== ====== ================= ==========================================
-Ports                                           Edge  Layer  Planned (um)      Part of the edge
-=============================================== ===== ====== ================= ==========================================
-``dm_data``, ``dm_chan``, ``dm_valid``          west  Metal5 y 118 to 245      below the hunt macros
-``pd_*``                                        east  Metal5 y 377 to 615      between the counter and context macros
-``rp_*``, ``irq``, ``sec_strobe``,              south Metal4 x 456 to 770      between the west core edge and the
-``reg_clk``, ``reg_rst_n``                                                     counter macros
-``clk``, ``rst_n``, ``scan_*``, ``test_mode``   north Metal4 x 960 to 1,033    between the hunt and context macros
-=============================================== ===== ====== ================= ==========================================
-
-Every pin is 0.40 um wide and 1.00 um deep. Pins are eight routing tracks
-apart, 3.36 um on Metal5 and 3.84 um on Metal4, with the highest bit of a bus
-nearest the south-west corner. The exact positions follow from the macro
-places and are given by the LEF view.
-
-The demapper should sit to the west and the payload demultiplexer to the east
-of each instance, because the input and output budgets (3.8 ns and 3.4 ns of
-the 8.51 ns period outside the block) leave little room for long chip wires.
-The block may be placed in R0, MX, MY or R180. It must not be rotated by 90
-degrees, because its TopMetal1 supply straps must stay vertical.
-
-5. Power
-========
-
-The supply pins ``VDD`` and ``VSS`` are the vertical TopMetal1 straps that
-run over the whole core. Each strap is 4.00 um wide, and a ``VDD`` and a
-``VSS`` strap, 4.00 um apart, repeat every 30 um. The chip connects them with its own TopMetal2
-straps, which it runs horizontally across the block. The block draws no
-TopMetal2, so that layer is left entirely to the chip. Where two chip
-TopMetal2 lines run side by side for more than 50 um and one of them is wider
-than 5 um, they must be at least 5 um apart (the kit's rule TM2.bR), over the
-block as elsewhere. Signals use Metal1 to Metal5 only.
-
-The block's static IR drop is at most 3% of the supply on each rail (36 mV at
-the nominal 1.2 V), at the workload's power and measured from its TopMetal1
-pins. The chip's own drop from its pads to those pins adds to this, so the
-chip must hold its distribution to its total budget minus the block's 3%. The
-block's power at the workload comes from the sign-off run records.
-
-6. Scan and test
+7. Scan and test
 ================
 
-Scan is inserted by the flow into 8 chains, given in the following table.
-The chain lengths come from the scan insertion run.
+Scan is inserted by the flow into 8 chains, given in the following table with
+their lengths in run 27a.
 
-============ =========== ===============================
-Chains       Clock       Ports
-============ =========== ===============================
-0 to 6       ``clk``     ``scan_in[6:0]``, ``scan_out[6:0]``
-7            ``reg_clk`` ``scan_in[7]``, ``scan_out[7]``
-============ =========== ===============================
+============ =========== ===================================== ==============
+Chains       Clock       Ports                                 Flops
+============ =========== ===================================== ==============
+0            ``clk``     ``scan_in[0]``, ``scan_out[0]``       465
+1 to 6       ``clk``     ``scan_in[6:1]``, ``scan_out[6:1]``   466 each
+7            ``reg_clk`` ``scan_in[7]``, ``scan_out[7]``       64
+============ =========== ===================================== ==============
 
 In function, ``scan_en`` and ``test_mode`` must be held at 0. For shift both
 are 1 and both clocks run at 25 MHz. ``scan_en`` also drives the test enable
@@ -134,11 +278,40 @@ of every clock gate. The nine SRAM macros are not on the chains, and their
 BIST ports are tied inactive inside the block, so memory test is not reachable
 from the block's pins.
 
-7. Three instances
+8. Three instances
 ==================
 
 Each instance has its own demapper and payload ports, register port and
 ``irq``. The chip decodes which instance a register transfer goes to, and
 drives ``rp_req`` of that instance only. The ID register reads the same value
-in all three. The three instances take 3 x 2.888 = 8.66 mm2 at the planned
-size, and the chip's TopMetal2 straps can run across all three in one row.
+in all three. The three instances take 3 x 2.753 = 8.26 mm2, and when they
+are placed in one row the chip's TopMetal2 straps can run across all three.
+
+9. Release B ECO
+================
+
+The ECO works on the frozen routed database and changes only standard cells.
+What it may change and what it keeps are given in the following table,
+together with the check that holds each rule.
+
+=================== ================================================ ==================================
+Object              Rule                                             Check
+=================== ================================================ ==================================
+standard cells      swapped, resized and buffered, moved only by     ``scripts/eco_changes.py``
+                    legalization. At most 15% of the frozen
+                    instances are added, removed, resized or moved
+withdrawn cells     none remains in the ECO database or netlist      ``scripts/withdrawn_cells.py``
+macros              origin, orientation and status as frozen         ``scripts/frozen_geometry.py``
+outline             die and core area as frozen                      ``scripts/frozen_geometry.py``
+pins and ports      the same ports, pin shapes and pin order         ``scripts/frozen_geometry.py``,
+                                                                     sign-off of ``pfm_eco``
+logic               the function of the frozen netlist               sign-off of ``pfm_eco``
+clock               delay buffers at single registers, and some      sign-off of ``pfm_eco``
+                    registers clocked one tree stage earlier
+                    (useful skew)
+=================== ================================================ ==================================
+
+The chip therefore keeps its floorplan, pin access and supply connection
+when it takes the ECO level, and times it again with the ECO's Liberty and
+SPEF on release B. Level ``pfm_eco`` is judged by sign-off with the same
+limits as ``pfm``. The ECO's counts are given in the run records.
