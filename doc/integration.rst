@@ -44,7 +44,7 @@ SPEF, typical      ``pfm_top_typ.spef``       kit rules                       re
 SPEF, fast         ``pfm_top_fast.spef``      kit rules, capacitance x 0.88   release B rules, capacitance x 0.88
 SDC, function      ``pfm_top_func.sdc``       ``constraints/func.sdc``        the same file
 SDC, scan shift    ``pfm_top_shift.sdc``      ``constraints/shift.sdc``       the same file
-release B script   ``scripts/release_b.py``   not used                        beside the views
+release B script   ``release_b.py``           not used                        copy of ``scripts/release_b.py``
 ================== ========================== =============================== ===================================
 
 Each corner's Liberty and SPEF are written in a session that loads only that
