@@ -158,14 +158,35 @@ ci:
 	if [ -n "$$failed" ]; then echo "ci: FAIL in$$failed"; exit 1; fi; \
 	echo "ci: PASS"
 
-# The whole sign-off run reads the routed database, the GDS and the netlist
-# that synthesis wrote. The floorplan check runs on the placed design too.
-signoff: $$(FINAL_GDS) $(PLACED_RPT) $$(VIEW_FILES)
-	$(OPENROAD) -python -exit scripts/check_floorplan.py $(DETAIL_DB)
-	$(OPENROAD) -python -exit scripts/clock_gates.py $(FINAL_DB)
-	$(MAKE) --no-print-directory scan_shift
-	$(MAKE) --no-print-directory four_state
-	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) $(SIGNOFF_FLAGS)
+# Both levels are built and judged in one run: the frozen design on the
+# installed kit, then its release B ECO. Each level's checks all run even
+# after one fails, and the level fails if any did. With -j2 -k the frozen
+# level's sign-off runs while the ECO is built.
+.PHONY: signoff_frozen signoff_eco
+signoff: signoff_frozen signoff_eco
+
+signoff_frozen: $$(FINAL_GDS) $(PLACED_RPT) $$(VIEW_FILES)
+	@failed=""; \
+	$(OPENROAD) -python -exit scripts/check_floorplan.py $(DETAIL_DB) || failed="$$failed floorplan"; \
+	$(OPENROAD) -python -exit scripts/clock_gates.py $(FINAL_DB) || failed="$$failed clock_gates"; \
+	$(MAKE) --no-print-directory scan_shift || failed="$$failed scan_shift"; \
+	$(MAKE) --no-print-directory four_state || failed="$$failed four_state"; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "signoff_frozen: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff_frozen: own checks passed"
+
+signoff_eco: $$(ECO_GDS) $$(ECO_VIEW_FILES)
+	@failed=""; \
+	$(MAKE) --no-print-directory eco_checks || failed="$$failed eco_checks"; \
+	$(OPENROAD) -python -exit scripts/check_floorplan.py $(ECO_FINAL_DB) || failed="$$failed floorplan"; \
+	$(OPENROAD) -python -exit scripts/clock_gates.py $(ECO_FINAL_DB) || failed="$$failed clock_gates"; \
+	$(MAKE) --no-print-directory scan_shift SHIFT_DB=$(ECO_FINAL_DB) CHECKS=$(BUILD)/checks_eco \
+	  || failed="$$failed scan_shift"; \
+	$(MAKE) --no-print-directory four_state FOUR_STATE_DB=$(ECO_FINAL_DB) CHECKS=$(BUILD)/checks_eco \
+	  || failed="$$failed four_state"; \
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "signoff_eco: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff_eco: own checks passed"
 
 # ---------------------------------------------------------------- back end
 -include flow/backend.mk

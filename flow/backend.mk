@@ -69,11 +69,11 @@ INPUTS_timing_eco   = $(DROUTE_DB) $(SDC) flow/common.tcl $(LAYER_RC) flow/corne
 INPUTS_eco_antennas = $(ECO_DB) $(SDC) flow/common.tcl $(LAYER_RC) flow/corners.tcl flow/route_layers.tcl flow/extract.tcl \
                       flow/route_detail.tcl flow/eco_antennas.tcl
 INPUTS_eco_repair   = $(ANTENNA_DB) $(SDC) flow/common.tcl $(LAYER_RC) flow/corners.tcl flow/route_layers.tcl flow/extract.tcl \
-                      flow/route_checks.tcl flow/route_detail.tcl flow/eco_steps.tcl flow/eco_repair.tcl \
+                      flow/route_checks.tcl flow/route_detail.tcl flow/eco_steps.tcl flow/eco_repair.tcl flow/clock_skew.tcl \
                       flow/slew_target.tcl
 INPUTS_finish       = $(REPAIR_DB) $(SDC) flow/common.tcl $(LAYER_RC) flow/finish.tcl
 INPUTS_gds          = $(FINAL_DB) flow/gds.py
-INPUTS_views        = $(FINAL_DB) flow/backend.mk constraints/func.sdc constraints/shift.sdc flow/common.tcl $(LAYER_RC) flow/finish.tcl
+INPUTS_views        = $(FINAL_DB) constraints/func.sdc flow/views.tcl
 
 # ---------------------------------------------------------------- stages
 $(CTS_DB): $(BUILD)/cts.sha
@@ -120,13 +120,13 @@ $(FINAL_GDS): $(BUILD)/gds.sha
 $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(BUILD)/views.sha
 	@mkdir -p $(VIEWS_DIR)
 	IN_DB=$(FINAL_DB) VIEW_CORNER=$* VIEW_LIBS="$(LIBS_$*)" VIEW_RCX=$(RCX) VIEW_SCALE=$(SCALE_$*) \
-	  VIEW_LIBERTY=$(VIEWS_DIR)/$(TOP)_$*.lib VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_$*.spef \
-	  $(call run,$(OPENROAD) -no_init -exit flow/finish.tcl,$(BUILD)/logs/views_$*.log)
+	  VIEW_SDC=constraints/func.sdc VIEW_LIBERTY=$(VIEWS_DIR)/$(TOP)_$*.lib VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_$*.spef \
+	  $(call run,$(OPENROAD) -no_init -exit flow/views.tcl,$(BUILD)/logs/views_$*.log)
 
 $(VIEWS_DIR)/$(TOP).lef: $(BUILD)/views.sha
 	@mkdir -p $(VIEWS_DIR)
 	IN_DB=$(FINAL_DB) VIEW_LEF=$@ \
-	  $(call run,$(OPENROAD) -no_init -exit flow/finish.tcl,$(BUILD)/logs/views_lef.log)
+	  $(call run,$(OPENROAD) -no_init -exit flow/views.tcl,$(BUILD)/logs/views_lef.log)
 
 $(VIEWS_DIR)/$(TOP).v: $(FINAL_DB)
 	@mkdir -p $(VIEWS_DIR)

@@ -2,7 +2,7 @@
 # checks.mk : four-state and scan shift simulations of the netlist
 # ============================================================================
 
-CHECKS          := build/checks
+CHECKS          ?= $(BUILD)/checks
 CHECK_THREADS   := 2
 CHECK_TIMEOUT   := 600
 IVERILOG        ?= iverilog
