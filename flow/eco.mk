@@ -21,29 +21,36 @@ TRIAL_RPT       := $(ECO_DIR)/reports/trial_func.rpt $(ECO_DIR)/reports/trial_sh
 ECO_ROUND_DB    := $(ECO_DIR)/release_b.odb
 ECO_ANTENNA_DB  := $(ECO_DIR)/eco_antennas.odb
 ECO_REPAIR_DB   := $(ECO_DIR)/eco_repair.odb
+ECO_REPAIR2_DB  := $(ECO_DIR)/eco_repair_2.odb
 ECO_FINAL_DB    := $(ECO_DIR)/final.odb
 ECO_GDS         := $(ECO_DIR)/final.gds
+ECO_VIEWS_DIR   := $(ECO_DIR)/views
+ECO_VIEW_FILES  := $(patsubst $(VIEWS_DIR)/%,$(ECO_VIEWS_DIR)/%,$(VIEW_FILES)) $(ECO_VIEWS_DIR)/release_b.py
 
 # Every ECO stage reads release B's cell Liberty, layer values and rules.
 RELB_ENV = CELL_LIB=$(RELB_CELL_LIB) FAST_CELL_LIB=$(RELB_FAST_LIB) LAYER_RC=$(RELB_LAYER_RC) \
            RCX=$(RELB_RCX) REPORT_DIR=$(ECO_DIR)/reports SCRATCH_DIR=$(ECO_SCRATCH)
 ECO_FLOW = $(SDC) flow/common.tcl flow/corners.tcl flow/route_layers.tcl flow/route_checks.tcl \
-           flow/route_detail.tcl flow/extract.tcl flow/eco_steps.tcl flow/slew_target.tcl
+           flow/route_detail.tcl flow/extract.tcl flow/eco_steps.tcl flow/slew_target.tcl \
+           flow/clock_skew.tcl
 
-.PHONY: release_b eco_trial eco eco_gds eco_checks
+.PHONY: release_b eco_trial eco eco_gds eco_views eco_checks
 
 release_b:  $(RELB_MANIFEST)
 eco_trial:  $(TRIAL_RPT)
 eco:        $(ECO_FINAL_DB)
 eco_gds:    $(ECO_GDS)
+eco_views:  $(ECO_VIEW_FILES)
 
 INPUTS_release_b      = scripts/release_b.py $(LAYER_RC)
 INPUTS_eco_trial      = $(FINAL_DB) $(RELB_MANIFEST) flow/eco_trial.tcl constraints/func.sdc constraints/shift.sdc
 INPUTS_eco_release_b  = $(FINAL_DB) $(TRIAL_RPT) $(ECO_FLOW) flow/eco_release_b.tcl
 INPUTS_eco_antennas_b = $(ECO_ROUND_DB) $(ECO_FLOW) flow/eco_antennas.tcl
 INPUTS_eco_repair_b   = $(ECO_ANTENNA_DB) $(ECO_FLOW) flow/eco_repair.tcl
-INPUTS_eco_finish     = $(ECO_REPAIR_DB) flow/common.tcl flow/finish.tcl
+INPUTS_eco_repair2_b  = $(ECO_REPAIR_DB) $(ECO_FLOW) flow/eco_repair.tcl
+INPUTS_eco_finish     = $(ECO_REPAIR2_DB) flow/common.tcl flow/finish.tcl
 INPUTS_eco_gds        = $(ECO_FINAL_DB) flow/gds.py
+INPUTS_eco_views      = $(ECO_FINAL_DB) $(RELB_MANIFEST) constraints/func.sdc flow/views.tcl
 
 # ---------------------------------------------------------------- stages
 $(RELB_MANIFEST): $(BUILD)/release_b.sha
@@ -75,14 +82,54 @@ $(ECO_REPAIR_DB): $(BUILD)/eco_repair_b.sha
 	IN_DB=$(ECO_ANTENNA_DB) OUT_DB=$@ $(RELB_ENV) \
 	  $(call run,$(OPENROAD) -no_init -exit flow/eco_repair.tcl,$(ECO_DIR)/logs/eco_repair.log)
 
+# A third round repairs what the second one's new routes left.
+$(ECO_REPAIR2_DB): $(BUILD)/eco_repair2_b.sha
+	IN_DB=$(ECO_REPAIR_DB) OUT_DB=$@ ROUND=eco_repair_2 ROUND_SPEF=eco_repair_after $(RELB_ENV) \
+	  $(call run,$(OPENROAD) -no_init -exit flow/eco_repair.tcl,$(ECO_DIR)/logs/eco_repair_2.log)
+
 $(ECO_FINAL_DB): $(BUILD)/eco_finish.sha
-	IN_DB=$(ECO_REPAIR_DB) OUT_DB=$@ OUT_DEF=$(ECO_DIR)/final.def OUT_NETLIST=$(ECO_DIR)/final.v \
+	IN_DB=$(ECO_REPAIR2_DB) OUT_DB=$@ OUT_DEF=$(ECO_DIR)/final.def OUT_NETLIST=$(ECO_DIR)/final.v \
 	  $(RELB_ENV) $(call run,$(OPENROAD) -no_init -exit flow/finish.tcl,$(ECO_DIR)/logs/finish.log)
 
 $(ECO_GDS): $(BUILD)/eco_gds.sha
 	$(call run,$(KLAYOUT) -b -r flow/gds.py -rd top=$(TOP) -rd in_def=$(ECO_DIR)/final.def \
 	  -rd in_db=$(ECO_FINAL_DB) -rd lefs="$(RELB_LEFS)" -rd gds="$(KIT_GDS)" -rd layer_map=$(LAYER_MAP) \
 	  -rd out_gds=$@,$(ECO_DIR)/logs/gds.log)
+
+# ---------------------------------------------------------------- hand-off views of the ECO
+# As the frozen design's views, on release B's cell Liberty and rules, with
+# the release B script beside them.
+RELB_LIBS_slow := $(RELB_CELL_LIB) $(MACRO_LIBS)
+RELB_LIBS_typ  := $(RELB_TYP_LIB) $(TYP_MACRO_LIBS)
+RELB_LIBS_fast := $(RELB_FAST_LIB) $(FAST_MACRO_LIBS)
+
+$(ECO_VIEWS_DIR)/$(TOP)_%.lib $(ECO_VIEWS_DIR)/$(TOP)_%.spef: $(BUILD)/eco_views.sha
+	@mkdir -p $(ECO_VIEWS_DIR)
+	IN_DB=$(ECO_FINAL_DB) VIEW_CORNER=$* VIEW_LIBS="$(RELB_LIBS_$*)" VIEW_RCX=$(RELB_RCX) VIEW_SCALE=$(SCALE_$*) \
+	  VIEW_SDC=constraints/func.sdc VIEW_LIBERTY=$(ECO_VIEWS_DIR)/$(TOP)_$*.lib \
+	  VIEW_SPEF=$(ECO_VIEWS_DIR)/$(TOP)_$*.spef \
+	  $(call run,$(OPENROAD) -no_init -exit flow/views.tcl,$(ECO_DIR)/logs/views_$*.log)
+
+$(ECO_VIEWS_DIR)/$(TOP).lef: $(BUILD)/eco_views.sha
+	@mkdir -p $(ECO_VIEWS_DIR)
+	IN_DB=$(ECO_FINAL_DB) VIEW_LEF=$@ \
+	  $(call run,$(OPENROAD) -no_init -exit flow/views.tcl,$(ECO_DIR)/logs/views_lef.log)
+
+$(ECO_VIEWS_DIR)/$(TOP).v: $(ECO_FINAL_DB)
+	@mkdir -p $(ECO_VIEWS_DIR)
+	cp $(ECO_DIR)/final.v $@
+
+$(ECO_VIEWS_DIR)/$(TOP).gds: $(ECO_GDS)
+	@mkdir -p $(ECO_VIEWS_DIR)
+	cp $< $@
+
+$(ECO_VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc
+	@mkdir -p $(ECO_VIEWS_DIR)
+	cp $< $@
+
+$(ECO_VIEWS_DIR)/release_b.py: scripts/release_b.py
+	@mkdir -p $(ECO_VIEWS_DIR)
+	cp $< $@
 
 # ---------------------------------------------------------------- own checks of the ECO
 # What no sign-off figure counts: the share of the frozen instances changed,

@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/extract.tcl
 source $::env(FLOW_DIR)/route_checks.tcl
 source $::env(FLOW_DIR)/route_detail.tcl
 source $::env(FLOW_DIR)/eco_steps.tcl
+source $::env(FLOW_DIR)/clock_skew.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -24,6 +25,7 @@ remove_fillers
 read_spef -corner slow $::env(SCRATCH_DIR)/trial_slow.spef
 read_spef -corner fast $::env(SCRATCH_DIR)/trial_fast.spef
 report_slack eco_release_b before
+set early [launch_candidates eco_release_b 0.05 0.06]
 
 set before [cell_signatures]
 set masters [dict create]
@@ -63,7 +65,14 @@ read_spef -corner slow $::env(SCRATCH_DIR)/trial_slow.spef
 read_spef -corner fast $::env(SCRATCH_DIR)/trial_fast.spef
 
 # ---------------------------------------------------------------- repair
+# insert_buffer legalizes through the detailed placer's grid, and before the
+# session's first placement it stopped with a floating-point exception. The
+# placer runs once with every cell locked to build that grid.
+legalize_changed $masters
+
 global_route -start_incremental
+delay_capture_clocks eco_release_b 0.05 0.06
+report_slack eco_release_b delayed
 repair_routed
 
 # The resizer leaves the SRAMs' 64 fF output limit to the flow, and release B
@@ -95,6 +104,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco_release_b: $index SRAM outputs buffered"
+advance_launch_clocks eco_release_b $early
 legalize_changed $masters
 
 # ---------------------------------------------------------------- reroute of the changed nets

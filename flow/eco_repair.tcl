@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_repair.tcl : second repair round on extracted parasitics
+# eco_repair.tcl : repair round on extracted parasitics
 # ============================================================================
 
 source $::env(FLOW_DIR)/corners.tcl
@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/extract.tcl
 source $::env(FLOW_DIR)/route_checks.tcl
 source $::env(FLOW_DIR)/route_detail.tcl
 source $::env(FLOW_DIR)/eco_steps.tcl
+source $::env(FLOW_DIR)/clock_skew.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -18,6 +19,11 @@ set_dont_use {sg13g2_buf_1 sg13g2_inv_1 sg13g2_dlygate4sd1_1 sg13g2_lgcp_1 sg13g
 set block [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)
 
+# A round reads the extraction that the stage before it wrote, and writes
+# its own under its name.
+set round      [expr {[info exists ::env(ROUND)] ? $::env(ROUND) : "eco_repair"}]
+set extraction [expr {[info exists ::env(ROUND_SPEF)] ? $::env(ROUND_SPEF) : "after"}]
+
 # ---------------------------------------------------------------- misses on the routed layout
 # The timing ECO repaired on global-route estimates of the nets that it
 # changed, so their new routes can leave some misses. This round repairs on
@@ -25,22 +31,27 @@ set report_dir $::env(REPORT_DIR)
 # changes. It reads the previous stage's extraction, because extraction in
 # this session drops the router's patches and the detailed router below then
 # found 364,885 violations (run 22).
-read_spef -corner slow $::env(SCRATCH_DIR)/after_slow.spef
-read_spef -corner fast $::env(SCRATCH_DIR)/after_fast.spef
-report_slack eco_repair before
+read_spef -corner slow $::env(SCRATCH_DIR)/${extraction}_slow.spef
+read_spef -corner fast $::env(SCRATCH_DIR)/${extraction}_fast.spef
+report_slack $round before
+set early [launch_candidates $round 0.05 0.06]
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses  [sta::max_capacitance_violation_count]
 set setup_slack [worst_slack -max]
 set hold_slack  [worst_slack -min]
-puts "eco_repair: $slew_misses slew and $cap_misses capacitance misses,\
+puts "$round: $slew_misses slew and $cap_misses capacitance misses,\
   setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns"
 
 # The round runs only for a miss of the Liberty's limits or of slack, since
 # each reroute moves slack: in run 27a a round run for the flow's own slew
 # target took setup from +0.010 to -0.113 ns.
+# A round with nothing to repair passes its input extraction on.
 if {$slew_misses == 0 && $cap_misses == 0 && $setup_slack >= 0 && $hold_slack >= 0} {
-  puts "eco_repair: nothing to repair"
+  puts "$round: nothing to repair"
   write_db $::env(OUT_DB)
+  foreach corner {slow fast} {
+    file copy -force $::env(SCRATCH_DIR)/${extraction}_$corner.spef $::env(SCRATCH_DIR)/${round}_after_$corner.spef
+  }
   exit
 }
 source $::env(FLOW_DIR)/slew_target.tcl
@@ -58,18 +69,23 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal $signal_layers -clock $signal_layers
 pin_access
 source $::env(FLOW_DIR)/route_layers.tcl
-set overflow [route_checked eco_repair_base]
+set overflow [route_checked ${round}_base]
 
 # Nets that the repair changes lose their extracted parasitics, and without
 # an estimate they counted no wire at all: run 21's repair saw +0.001 ns and
 # its extraction -0.879 ns. Changed nets take the global-route estimate, and
 # every other net keeps its extracted values.
-refresh_diode_routes eco_repair_diodes
+refresh_diode_routes ${round}_diodes
 estimate_parasitics -global_routing
-read_spef -corner slow $::env(SCRATCH_DIR)/after_slow.spef
-read_spef -corner fast $::env(SCRATCH_DIR)/after_fast.spef
+read_spef -corner slow $::env(SCRATCH_DIR)/${extraction}_slow.spef
+read_spef -corner fast $::env(SCRATCH_DIR)/${extraction}_fast.spef
+
+# insert_buffer legalizes through the detailed placer's grid, which one
+# placement with every cell locked builds.
+legalize_changed $masters
 
 global_route -start_incremental
+delay_capture_clocks $round 0.05 0.06
 repair_routed
 
 # The SRAMs' inputs take at most 0.6 ns of slew at the slow corner, which
@@ -93,19 +109,20 @@ foreach inst [$block getInsts] {
     incr index
   }
 }
-puts "eco_repair: $index SRAM inputs buffered"
+puts "$round: $index SRAM inputs buffered"
+advance_launch_clocks $round $early
 legalize_changed $masters
 
 # ---------------------------------------------------------------- reroute of the changed nets
-destroy_wires eco_repair [changed_nets $before]
-puts "eco_repair: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added"
+destroy_wires $round [changed_nets $before]
+puts "$round: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added"
 
-set overflow [route_checked eco_repair -end_incremental]
-require_no_overflow eco_repair $overflow
+set overflow [route_checked $round -end_incremental]
+require_no_overflow $round $overflow
 
 check_placement -verbose
-route_detail $report_dir/eco_repair_drc.rpt
-repair_routed_antennas $report_dir/antenna_eco_repair.rpt $report_dir/eco_repair_drc.rpt
-router_markers eco_repair $report_dir/eco_repair_drc.rpt
+route_detail $report_dir/${round}_drc.rpt
+repair_routed_antennas $report_dir/antenna_${round}.rpt $report_dir/${round}_drc.rpt
+router_markers $round $report_dir/${round}_drc.rpt
 
-write_and_extract eco_repair repair_after
+write_and_extract $round ${round}_after
