@@ -69,7 +69,7 @@ INPUTS_timing_eco   = $(DROUTE_DB) $(SDC) flow/common.tcl $(LAYER_RC) flow/corne
 INPUTS_eco_antennas = $(ECO_DB) $(SDC) flow/common.tcl $(LAYER_RC) flow/corners.tcl flow/route_layers.tcl flow/extract.tcl \
                       flow/route_detail.tcl flow/eco_antennas.tcl
 INPUTS_eco_repair   = $(ANTENNA_DB) $(SDC) flow/common.tcl $(LAYER_RC) flow/corners.tcl flow/route_layers.tcl flow/extract.tcl \
-                      flow/route_checks.tcl flow/route_detail.tcl flow/eco_steps.tcl flow/eco_repair.tcl flow/clock_skew.tcl \
+                      flow/route_checks.tcl flow/route_detail.tcl flow/eco_steps.tcl flow/eco_repair.tcl \
                       flow/slew_target.tcl
 INPUTS_finish       = $(REPAIR_DB) $(SDC) flow/common.tcl $(LAYER_RC) flow/finish.tcl
 INPUTS_gds          = $(FINAL_DB) flow/gds.py

@@ -29,7 +29,7 @@ ECO_VIEW_FILES  := $(patsubst $(VIEWS_DIR)/%,$(ECO_VIEWS_DIR)/%,$(VIEW_FILES)) $
 
 # Every ECO stage reads release B's cell Liberty, layer values and rules.
 RELB_ENV = CELL_LIB=$(RELB_CELL_LIB) FAST_CELL_LIB=$(RELB_FAST_LIB) LAYER_RC=$(RELB_LAYER_RC) \
-           RCX=$(RELB_RCX) REPORT_DIR=$(ECO_DIR)/reports SCRATCH_DIR=$(ECO_SCRATCH)
+           RCX=$(RELB_RCX) REPORT_DIR=$(ECO_DIR)/reports SCRATCH_DIR=$(ECO_SCRATCH) CLOCK_SKEW=1
 ECO_FLOW = $(SDC) flow/common.tcl flow/corners.tcl flow/route_layers.tcl flow/route_checks.tcl \
            flow/route_detail.tcl flow/extract.tcl flow/eco_steps.tcl flow/slew_target.tcl \
            flow/clock_skew.tcl

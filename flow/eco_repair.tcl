@@ -7,7 +7,13 @@ source $::env(FLOW_DIR)/extract.tcl
 source $::env(FLOW_DIR)/route_checks.tcl
 source $::env(FLOW_DIR)/route_detail.tcl
 source $::env(FLOW_DIR)/eco_steps.tcl
-source $::env(FLOW_DIR)/clock_skew.tcl
+
+# Release B's rounds also move clocks at failing registers, and the frozen
+# design's round does not.
+set skew [info exists ::env(CLOCK_SKEW)]
+if {$skew} {
+  source $::env(FLOW_DIR)/clock_skew.tcl
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -34,7 +40,10 @@ set extraction [expr {[info exists ::env(ROUND_SPEF)] ? $::env(ROUND_SPEF) : "af
 read_spef -corner slow $::env(SCRATCH_DIR)/${extraction}_slow.spef
 read_spef -corner fast $::env(SCRATCH_DIR)/${extraction}_fast.spef
 report_slack $round before
-set early [launch_candidates $round 0.05 0.06]
+set early {}
+if {$skew} {
+  set early [launch_candidates $round 0.05 0.06]
+}
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses  [sta::max_capacitance_violation_count]
 set setup_slack [worst_slack -max]
@@ -82,10 +91,14 @@ read_spef -corner fast $::env(SCRATCH_DIR)/${extraction}_fast.spef
 
 # insert_buffer legalizes through the detailed placer's grid, which one
 # placement with every cell locked builds.
-legalize_changed $masters
+if {$skew} {
+  legalize_changed $masters
+}
 
 global_route -start_incremental
-delay_capture_clocks $round 0.05 0.06
+if {$skew} {
+  delay_capture_clocks $round 0.05 0.06
+}
 repair_routed
 
 # The SRAMs' inputs take at most 0.6 ns of slew at the slow corner, which
@@ -110,7 +123,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "$round: $index SRAM inputs buffered"
-advance_launch_clocks $round $early
+if {$skew} {
+  advance_launch_clocks $round $early
+}
 legalize_changed $masters
 
 # ---------------------------------------------------------------- reroute of the changed nets
