@@ -1000,18 +1000,38 @@ expects, and ``tests/release_b_test.sh`` shows it doing so.
 release B views at every corner in each mode, sorts the failing endpoints
 into the path classes of section 10, and lists every SRAM output whose load
 exceeds 58 fF on the slow extraction. ``make eco`` then runs the ECO on the
-same build:
+same build in the stages of the following table.
 
 =================== ================================================================
 Stage               Work
 =================== ================================================================
-eco_release_b       fill removed, withdrawn cells swapped, repair on the trial's
-                    extraction, SRAM outputs over 58 fF buffered, changed nets rerouted
+eco_release_b       fill removed, withdrawn cells swapped, clock delay at capturing
+                    registers, repair on the trial's extraction, SRAM outputs over
+                    58 fF buffered, clock advance at launching registers, changed
+                    nets rerouted
 eco_antennas        antenna repair, then extraction on the release B rules
-eco_repair          repair on that extraction, slow SRAM inputs buffered, changed
-                    nets rerouted, extraction
+eco_repair          clock delay, repair on that extraction, slow SRAM inputs
+                    buffered, clock advance, changed nets rerouted, extraction
+eco_repair_2        the same on eco_repair's extraction, run only for a miss
 finish, eco_gds     fill, final database, netlist and GDS
 =================== ================================================================
+
+Most of release B's misses end at a register whose own outputs have time to
+spare: over 4 ns after the register-read and event registers, and 0.2 to
+3.6 ns after the UPDATE loop's pointer and forwarding registers, in the trial
+of run 27a. Repair alone stalled on them at -0.190 ns. Each round therefore
+clocks such a register later first, by ``buf_2`` stages on its clock pin of
+about 0.15 ns each at the slow corner and 0.07 ns at the fast one, at most
+three, while its outputs keep 0.05 ns of setup slack and its inputs 0.06 ns
+of hold slack. An SRAM port is treated alike, with its read data as its
+outputs. A READ flop that launches a failing path, and whose input has at
+least 0.35 ns of setup slack and whose outputs have 0.21 ns of hold slack,
+moves from its leaf clock net to the net above, one buffer earlier. That
+move is made in the database after the round's last resizer command, since
+the resizer stopped (RSZ-0074) on a net whose global route no longer reached
+its pins when the move came first (run 30b). Only the release B stages move
+clocks (``CLOCK_SKEW``), and the frozen design's own repair round keeps its
+behaviour.
 
 ``make eco_checks`` runs the ECO's own checks on the frozen and ECO databases
 of one build: ``scripts/eco_changes.py`` (at most 15% of the frozen

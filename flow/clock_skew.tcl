@@ -21,14 +21,16 @@ proc pin_slack {pins property} {
   return $worst
 }
 
-# Timing pins of a cell by direction, its clock pin left out.
-proc cell_pins {inst direction} {
+# Timing pins of a cell by direction, its clock pins left out. A prefix
+# keeps one port of a two-port SRAM.
+proc cell_pins {inst direction {prefix ""}} {
   set pins {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     if {$direction eq "input" && ![$iterm isInputSignal]} continue
     if {$direction eq "output" && ![$iterm isOutputSignal]} continue
+    if {![string match ${prefix}* [[$iterm getMTerm] getName]]} continue
     set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
     if {$pin ne "" && $pin ne "NULL" && ![get_property $pin is_register_clock]} {
       lappend pins $pin
@@ -48,10 +50,10 @@ proc failing_pins {end margin} {
   return $pins
 }
 
-# Only a register clocked directly by a tree buffer qualifies, never one
+# Only a clock pin driven directly by a tree buffer qualifies, never one
 # behind a clock gate.
-proc on_buffered_clock {inst} {
-  set iterm [$inst findITerm CLK]
+proc on_buffered_clock {inst {clock CLK}} {
+  set iterm [$inst findITerm $clock]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     return 0
   }
@@ -63,25 +65,33 @@ proc on_buffered_clock {inst} {
   return 0
 }
 
-# Each capturing register of a failing path whose outputs have slack gets
-# buf_2 stages on its clock pin, about 0.15 ns each at the slow corner and
-# 0.07 ns at the fast one, at most three.
+# Each register or SRAM port that captures a failing path, and whose own
+# outputs have slack, gets buf_2 stages on its clock pin beside that pin,
+# about 0.15 ns each at the slow corner and 0.07 ns at the fast one, at most
+# three. An SRAM port's outputs are its read data.
 proc delay_capture_clocks {label margin hold_floor} {
   set index 0
   foreach endpoint [failing_pins endpoint 0.0] {
     set iterm [sta::sta_to_db_pin $endpoint]
     if {$iterm eq "NULL" || $iterm eq ""} continue
     set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] || ![on_buffered_clock $inst]} continue
-    set clock_pin [sta::find_pin [$inst getName]/CLK]
+    set prefix ""
+    set clock CLK
+    if {[[$inst getMaster] isBlock]} {
+      if {![regexp {^([AB]_)} [[$iterm getMTerm] getName] -> prefix]} continue
+      set clock ${prefix}CLK
+    }
+    if {![on_buffered_clock $inst $clock]} continue
+    set clock_pin [sta::find_pin [$inst getName]/$clock]
+    set box [[$inst findITerm $clock] getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
     for {set stage 0} {$stage < 3} {incr stage} {
       if {[pin_slack [list $endpoint] slack_max] >= $margin} break
-      set room [pin_slack [cell_pins $inst output] slack_max]
-      set hold [pin_slack [cell_pins $inst input] slack_min]
+      set room [pin_slack [cell_pins $inst output $prefix] slack_max]
+      set hold [pin_slack [cell_pins $inst input $prefix] slack_min]
       if {$room < 0.15 + $margin || $hold < 0.07 + $hold_floor} break
-      set location [$inst getLocation]
-      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $clock_pin] \
-        -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $clock_pin] -location $location \
         -buffer_name ${label}_clock_delay -net_name ${label}_clock_delay
       incr index
     }
