@@ -68,7 +68,9 @@ proc on_buffered_clock {inst {clock CLK}} {
 # Each register or SRAM port that captures a failing path, and whose own
 # outputs have slack, gets buf_2 stages on its clock pin beside that pin,
 # about 0.15 ns each at the slow corner and 0.07 ns at the fast one, at most
-# three. An SRAM port's outputs are its read data.
+# three. An SRAM port's outputs are its read data. The buffers and their nets
+# take different names, since a net named like an instance loses its inner
+# nodes when a SPEF is read (STA-1652, run 30g).
 proc delay_capture_clocks {label margin hold_floor} {
   set index 0
   foreach endpoint [failing_pins endpoint 0.0] {
@@ -92,7 +94,7 @@ proc delay_capture_clocks {label margin hold_floor} {
       set hold [pin_slack [cell_pins $inst input $prefix] slack_min]
       if {$room < 0.15 + $margin || $hold < 0.07 + $hold_floor} break
       insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $clock_pin] -location $location \
-        -buffer_name ${label}_clock_delay -net_name ${label}_clock_delay
+        -buffer_name ${label}_clock_delay_buffer -net_name ${label}_clock_delay
       incr index
     }
     if {$stage > 0} {
