@@ -244,10 +244,15 @@ The findings are listed in the following table.
      - serious
      - The release B trial times the frozen database on release B views
        (section 11), and the exit condition for the frozen design is a
-       scratch ECO that reaches non-negative slack on them.
-     - ``make eco_trial`` and the scratch ECO on run 27a
-       (runs/26_kit_views.rst, sections 7 to 9). Open: the trial read
-       -0.294 ns and the ECO ended at -0.207 ns.
+       scratch ECO that reaches non-negative slack on them. The misses end
+       at registers whose own paths have time to spare, so the ECO rounds
+       delay the clock of those registers and SRAM ports and advance the
+       READ flops that launch them (section 11).
+     - ``make eco_trial`` on run 27a (-0.294 ns), and the scratch rounds of
+       run 30 on it (runs/30_release_b_clock_moves.rst): repair alone ended
+       at -0.207 ns, and with the clock moves the third round read
+       +0.020 ns of setup and +0.060 ns of hold, with 0.66% of the
+       instances changed.
    * - C4
      - An SRAM output between 58 and 64 fF passes the frozen sign-off and
        fails at release B

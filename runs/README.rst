@@ -51,13 +51,24 @@ Run    Stage reached        WNS (ns)      TNS (ns)       Hold (ns)   Overflow  D
 27a    sign-off             +0.010        0              +0.043      0         0      1,649,869
 27b    timing sign-off      +0.048        0              +0.044      0         0      not kept
 28     global route         -1.088        -58.34         -0.111      0         n/a    not kept
+29     detailed route       -0.138        -1.14          -0.156      0         0      not kept
+30a    ECO, stopped         RSZ-0074      not timed      not timed   0         n/a    not kept
+30b    ECO, stopped         RSZ-0074      not timed      not timed   0         n/a    not kept
+30c    ECO, first round     -0.141        -0.494         +0.005      0         0      not kept
+30d    ECO, second round    -0.077        -0.131         +0.049      0         0      not kept
+30e    ECO, second round    -0.079        -0.098         +0.049      0         0      not kept
+30f    ECO, third round     -0.159        -0.159         +0.057      0         0      not kept
+30g    ECO, third round     +0.020        0              +0.060      0         0      not kept
 =====  ===================  ============  =============  ==========  ========  =====  ===============
 
 DRC is not counted before routing. Run 25 is the clean rebuild of run 24's flow
 (runs/22_fitted_parasitics.rst, section 9). From run 26, sign-off reads the
 kit's own cell Liberty (revision 0.1.4), and each pair a and b is two clean
 builds of one commit; run 26a's row is the flow's extraction after the first
-ECO round, where its second round stopped.
+ECO round, where its second round stopped. Run 29 buffered the hunt READ flops
+with far loads in a scratch copy of the flow and was not kept. Runs 30a to 30g
+are release B ECO rounds on run 27a's routed database, timed with release B's
+views on the flow's extraction (runs/30_release_b_clock_moves.rst).
 
 2. Records
 ==========
@@ -108,6 +119,10 @@ ECO round, where its second round stopped.
 - 26_kit_views.rst: runs 26 to 28 with sign-off on the kit's own views,
   buffer chains and repair targets, ECO rounds that reroute only what they
   change, the repeatability of two clean builds, and the release B trial.
+
+- 30_release_b_clock_moves.rst: release B ECO rounds on run 27a with clock
+  delay at capturing registers and SRAM ports and clock advance at launching
+  READ flops, and the tool stops that set the order of those moves.
 
 The picture layout.png shows the routed layout of run 27a from its GDS.
 The picture placed.png shows the floorplan of run 14 on the reference
