@@ -46,7 +46,10 @@ PIN_SIDES = [
 ]
 FLOW_SETTINGS = "flow/common.tcl"
 SCAN_TWIN_OF = ("sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2", "sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2")
-PASS_THROUGH = {"sg13g2_buf_1", "sg13g2_buf_2", "sg13g2_buf_4", "sg13g2_buf_8", "sg13g2_buf_16"}
+# Hold repair after the tree puts delay cells on the scan paths too, so a
+# chain on the routed database is traced through them.
+PASS_THROUGH = {"sg13g2_buf_1", "sg13g2_buf_2", "sg13g2_buf_4", "sg13g2_buf_8", "sg13g2_buf_16",
+                "sg13g2_dlygate4sd1_1", "sg13g2_dlygate4sd2_1", "sg13g2_dlygate4sd3_1"}
 
 failures = []
 
