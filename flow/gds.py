@@ -2,6 +2,7 @@
 # gds.py : stream out the routed design with the kit's layouts
 # ============================================================================
 
+import os
 import re
 import sys
 
@@ -10,7 +11,7 @@ import pya
 # klayout -rd variables
 TOP = top
 DEF_FILE = in_def
-LEF_FILES = lefs.split()
+LEF_FILES = [os.path.abspath(path) for path in lefs.split()]
 GDS_FILES = gds.split()
 LAYER_MAP = layer_map
 OUT_GDS = out_gds
@@ -26,8 +27,9 @@ LABEL_DATATYPE = 25
 errors = []
 
 # ---------------------------------------------------------------- read the DEF
-# The LEF files are named with absolute paths. Read relative to the DEF's
-# folder, a missing technology LEF drops every signal via with a warning only.
+# The LEF files are named with absolute paths, since KLayout reads them
+# relative to the DEF's folder, and a missing technology LEF drops every
+# signal via with a warning only.
 options = pya.LoadLayoutOptions()
 lefdef = options.lefdef_config
 lefdef.map_file = LAYER_MAP
