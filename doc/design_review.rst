@@ -236,7 +236,8 @@ The findings are listed in the following table.
        ECO databases of one build: ``scripts/eco_changes.py`` and
        ``scripts/withdrawn_cells.py``.
      - ``tests/eco_checks_test.sh``, which shows each script failing on a
-       bad copy of a routed database.
+       bad copy of a routed database, and ``make signoff`` of run 31, where
+       both passed (179 of 35,336 instances changed, 0.51%).
    * - C3
      - Release B lands on the UPDATE loop, which has no margin
      - About 1 mm of the loop's wire gains 17 to 21 fF, 0.10 to 0.17 ns at
@@ -252,7 +253,9 @@ The findings are listed in the following table.
        run 30 on it (runs/30_release_b_clock_moves.rst): repair alone ended
        at -0.207 ns, and with the clock moves the third round read
        +0.020 ns of setup and +0.060 ns of hold, with 0.66% of the
-       instances changed.
+       instances changed. The production ECO of run 31 read +0.046 ns of
+       setup and +0.053 ns of hold at sign-off on release B, with 0.51% of
+       the instances changed (runs/31_release.rst).
    * - C4
      - An SRAM output between 58 and 64 fF passes the frozen sign-off and
        fails at release B
@@ -263,8 +266,9 @@ The findings are listed in the following table.
      - The trial lists every SRAM output over 58 fF on the release B slow
        extraction, and the ECO's first round buffers each of them beside its
        pin (``flow/eco_release_b.tcl``).
-     - ``make eco_trial`` on run 27a, which listed one output at 58.6 fF,
-       and the scratch ECO's first round, which buffered it.
+     - ``make eco_trial`` on runs 27a and 31, which each listed one output
+       at 58.6 fF, and the first ECO round of each, which buffered it; the
+       electrical check of ``pfm_eco`` in run 31 passed.
    * - C5
      - Nothing holds the ECO's macros and pins to the frozen database's
      - Sign-off's ``[frozen]`` keeps ports, pins and outline, but not the
@@ -273,4 +277,5 @@ The findings are listed in the following table.
      - ``scripts/frozen_geometry.py`` compares every macro's origin and
        orientation and every pin's shapes between the two databases.
      - ``tests/eco_checks_test.sh`` (a macro moved by 0.48 um and a pin
-       box shifted both fail).
+       box shifted both fail), and ``make signoff`` of run 31 (9 macros and
+       216 ports compared, no difference).

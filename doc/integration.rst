@@ -63,7 +63,7 @@ the chip.
 1.3 Outline and macros
 ----------------------
 
-The die of run 27a is 1,963.20 x 1,402.38 um (2.753 mm2), a ratio of 1.3999.
+The die of run 31 is 1,963.20 x 1,402.38 um (2.753 mm2), a ratio of 1.3999.
 The floorplan derives it from the frozen netlist's cell area (Tulcea-PFM
 Specification and Plan, section 9.2), and the ECO keeps it. The core lies
 21.12 um inside the west and east edges and 15.12 um inside the south and
@@ -77,7 +77,7 @@ macros form two pairs in a column against the west and north core edges. At
 the east edge the three context macros stand level with the middle of the hunt
 column, banks 1 and 2 as a pair and bank 0 alone below them with its pins down
 toward the band. The two counter macros form a pair in the south-east corner.
-Run 27a's routed database holds the macros in these places and orientations.
+Run 31's routed database holds the macros in these places and orientations.
 
 2. Pins
 =======
@@ -88,7 +88,7 @@ east edges and on Metal4 on the south and north edges, with its centre on a
 track of its layer. Neighbouring pins are eight tracks apart, 3.36 um on
 Metal5 and 3.84 um on Metal4. The groups are given in the following table for
 the block in R0. The extents run from the outer side of the first pin to that
-of the last, in um from the block's south-west corner, as run 27a's LEF view
+of the last, in um from the block's south-west corner, as run 31's LEF view
 gives them. The ECO moves no pin, so they hold for both levels.
 
 ====== ====== ===== ===================== ==================================================
@@ -143,7 +143,7 @@ The block's share of the static IR drop budget is 3% of the supply on each
 rail (36 mV at 1.2 V), measured from its TopMetal1 pins at the workload's
 power. The drop of the chip's distribution down to those pins adds to it, so
 the chip must hold its own distribution to the chip's total budget less the
-block's 3%. The sign-off of run 27a measured 0.67 mV (0.06%) on the worse
+block's 3%. The sign-off of run 31 measured 0.67 mV (0.06%) on the worse
 rail, with 74.7 mW at the typical corner on the workload run and the grid fed
 over its TopMetal1 pins.
 
@@ -172,32 +172,36 @@ count. The three instances may share ``clk``, ``reg_clk`` and
 The Liberty views carry the clock insertion delay as two arcs on each clock
 pin, ``min_clock_tree_path`` and ``max_clock_tree_path``, with a rise and a
 fall value each. The arcs start at the block's clock pin, and the source
-latency outside the block is left to the chip. The values in run 27a's views
-are given in the following table, with the input capacitance of the pin and,
-for comparison, the mean arrival at the block's registers that the sign-off
-of run 27a measured.
+latency outside the block is left to the chip. The views are written without
+the SDC's driving cell, so the chip's own driver is the only one counted into
+the clock pin. The values in the views of run 31 are given in the following
+table for both levels, with the input capacitance of the pin and, for
+comparison, the mean arrival at the block's registers that the sign-off of
+run 31 measured.
 
-=========== ======= ================= ================= ============ =============
-Clock       Corner  Min, rise / fall  Max, rise / fall  Mean at      Pin (pF)
-                    (ns)              (ns)              registers
-                                                        (ns)
-=========== ======= ================= ================= ============ =============
-``clk``     slow    2.232 / 2.146     2.986 / 2.971     2.546        0.2046
-``clk``     typical 1.409 / 1.353     1.960 / 1.961     1.613        0.1889
-``clk``     fast    0.937 / 0.909     1.376 / 1.378     1.093        0.1738
-``reg_clk`` slow    0.972 / 0.910     1.088 / 1.047     1.033        0.0851
-``reg_clk`` typical 0.611 / 0.566     0.694 / 0.660     0.652        0.0822
-``reg_clk`` fast    0.400 / 0.374     0.461 / 0.442     0.431        0.0799
-=========== ======= ================= ================= ============ =============
+=========== =========== ======= ================= ================= ============ =========
+Level       Clock       Corner  Min, rise / fall  Max, rise / fall  Mean at      Pin (pF)
+                                (ns)              (ns)              registers
+                                                                    (ns)
+=========== =========== ======= ================= ================= ============ =========
+``pfm``     ``clk``     slow    1.627 / 1.633     2.384 / 2.463     2.548        0.2053
+``pfm``     ``clk``     typical 1.080 / 1.095     1.634 / 1.704     1.614        0.1895
+``pfm``     ``clk``     fast    0.764 / 0.769     1.203 / 1.238     1.094        0.1743
+``pfm``     ``reg_clk`` slow    0.674 / 0.655     0.775 / 0.778     1.033        0.0851
+``pfm``     ``reg_clk`` typical 0.435 / 0.423     0.508 / 0.507     0.652        0.0822
+``pfm``     ``reg_clk`` fast    0.298 / 0.288     0.352 / 0.349     0.431        0.0799
+``pfm_eco`` ``clk``     slow    1.669 / 1.671     2.455 / 2.532     2.625        0.2205
+``pfm_eco`` ``clk``     typical 1.109 / 1.122     1.682 / 1.750     1.661        0.2030
+``pfm_eco`` ``clk``     fast    0.784 / 0.788     1.238 / 1.272     1.123        0.1862
+``pfm_eco`` ``reg_clk`` slow    0.680 / 0.660     0.783 / 0.783     1.056        0.0904
+``pfm_eco`` ``reg_clk`` typical 0.438 / 0.426     0.513 / 0.510     0.665        0.0869
+``pfm_eco`` ``reg_clk`` fast    0.300 / 0.290     0.354 / 0.350     0.438        0.0840
+=========== =========== ======= ================= ================= ============ =========
 
-The views were written with the functional SDC, which sets ``sg13g2_buf_2``
-as the driving cell of every input, the clock pins included. Every arc of the
-views is related to a clock pin and so contains that cell's delay into the
-clock pin's capacitance, the insertion delays above among them. Chip timing
-with these views therefore counts two drivers into each clock pin, the chip's
-own and the SDC's. No views without that driving cell have been written yet.
-The ECO may move the clock of single registers (section 9), so ``pfm_eco`` is
-timed with the insertion delays of its own Liberty views.
+The mean arrival that sign-off measures includes the driving cell that the
+SDC sets on the clock port, which the views leave out. The ECO moves the clock
+of single registers and SRAM ports (section 9), so ``pfm_eco`` is timed with
+the insertion delays of its own Liberty views.
 
 5. Port budgets
 ===============
@@ -262,7 +266,7 @@ them during shift.
 ================
 
 Scan is inserted by the flow into 8 chains, given in the following table with
-their lengths in run 27a.
+their lengths in run 31.
 
 ============ =========== ===================================== ==============
 Chains       Clock       Ports                                 Flops
@@ -306,9 +310,9 @@ outline             die and core area as frozen                      ``scripts/f
 pins and ports      the same ports, pin shapes and pin order         ``scripts/frozen_geometry.py``,
                                                                      sign-off of ``pfm_eco``
 logic               the function of the frozen netlist               sign-off of ``pfm_eco``
-clock               delay buffers at single registers, and some      sign-off of ``pfm_eco``
-                    registers clocked one tree stage earlier
-                    (useful skew)
+clock               delay buffers at single registers and SRAM       sign-off of ``pfm_eco``
+                    ports, and some registers clocked one tree
+                    stage earlier (useful skew)
 =================== ================================================ ==================================
 
 The chip therefore keeps its floorplan, pin access and supply connection

@@ -17,49 +17,51 @@ report routes as the routing stage does. Runs 13 and 15 give the extracted
 layout's timing from the flow, with hold at the fast corner, and run 17 and
 later the whole sign-off run's.
 
-=====  ===================  ============  =============  ==========  ========  =====  ===============
-Run    Stage reached        WNS (ns)      TNS (ns)       Hold (ns)   Overflow  DRC    Area (um2)
-=====  ===================  ============  =============  ==========  ========  =====  ===============
-01     grid                 not timed     not timed      not timed   not run   n/a    1,424,899 (cells
-                                                                                      and macros)
-02     detailed placement   -15.31        -5,348.39      -0.16       not run   n/a    not kept
-03     detailed placement   -2.82         -1,450.52      -0.22       6,177     n/a    1,513,324
-04     detailed placement   -2.51         -1,533.83      -0.19       3,389     n/a    1,517,908
-05     global placement     not timed     not timed      not timed   not run   n/a    fault run
-06     detailed placement   -2.77         -1,627.36      -0.22       1,988     n/a    1,516,295
-07     detailed placement   -0.72         -29.62         -0.22       2,112     n/a    1,524,545
-08     global route         not kept      not kept       not kept    0         n/a    not kept
-09     detailed placement   -0.14         -0.33          -0.19       not run   n/a    1,545,176
-10     detailed placement   -0.46         -3.58          -0.21       4,435     n/a    1,559,721
-11     detailed placement   -1.00         -7.00          -0.21       not run   n/a    1,567,067
-12     detailed placement   -0.17         -1.41          -0.25       2,440     n/a    1,547,081
-13     detailed route       -4.26         -318.07        -0.009      0         0      not kept
-14     detailed placement   -0.02         -0.04          -0.55       1         n/a    1,546,842
-15     detailed route       -4.05         -255.57        -0.037      0         0      not kept
-16     clock tree           -0.025        -0.054         +0.037      3         n/a    not kept
-17     sign-off             -2.635        -286.2         -0.023      0         0      1,622,437
-18     global route         not timed     not timed      not timed   1         n/a    not kept
-19     timing ECO           -1.819        -256.7         +0.031      0         6      not kept
-20     sign-off             -0.674        -9.18          +0.052      0         36,287 1,619,024
-21     partial sign-off     -0.633        -8.36          +0.050      0         0      not kept
-22     partial sign-off     -0.034        -0.054         -0.008      0         0      1,627,151
-23     sign-off             +0.059        0              +0.030      0         0      1,627,543
-24     sign-off             +0.065        0              +0.028      0         0      1,627,639
-25     sign-off             +0.072        0              +0.030      0         0      1,627,401
-26a    ECO, stopped         +0.006        0              +0.042      0         0      not kept
-26b    timing sign-off      -0.033        -0.033         +0.044      0         0      not kept
-27a    sign-off             +0.010        0              +0.043      0         0      1,649,869
-27b    timing sign-off      +0.048        0              +0.044      0         0      not kept
-28     global route         -1.088        -58.34         -0.111      0         n/a    not kept
-29     detailed route       -0.138        -1.14          -0.156      0         0      not kept
-30a    ECO, stopped         RSZ-0074      not timed      not timed   0         n/a    not kept
-30b    ECO, stopped         RSZ-0074      not timed      not timed   0         n/a    not kept
-30c    ECO, first round     -0.141        -0.494         +0.005      0         0      not kept
-30d    ECO, second round    -0.077        -0.131         +0.049      0         0      not kept
-30e    ECO, second round    -0.079        -0.098         +0.049      0         0      not kept
-30f    ECO, third round     -0.159        -0.159         +0.057      0         0      not kept
-30g    ECO, third round     +0.020        0              +0.060      0         0      not kept
-=====  ===================  ============  =============  ==========  ========  =====  ===============
+=====  ===================  ============  =============  ==========  ========  ======  ===============
+Run    Stage reached        WNS (ns)      TNS (ns)       Hold (ns)   Overflow  DRC     Area (um2)
+=====  ===================  ============  =============  ==========  ========  ======  ===============
+01     grid                 not timed     not timed      not timed   not run   n/a     1,424,899 (cells
+                                                                                       and macros)
+02     detailed placement   -15.31        -5,348.39      -0.16       not run   n/a     not kept
+03     detailed placement   -2.82         -1,450.52      -0.22       6,177     n/a     1,513,324
+04     detailed placement   -2.51         -1,533.83      -0.19       3,389     n/a     1,517,908
+05     global placement     not timed     not timed      not timed   not run   n/a     fault run
+06     detailed placement   -2.77         -1,627.36      -0.22       1,988     n/a     1,516,295
+07     detailed placement   -0.72         -29.62         -0.22       2,112     n/a     1,524,545
+08     global route         not kept      not kept       not kept    0         n/a     not kept
+09     detailed placement   -0.14         -0.33          -0.19       not run   n/a     1,545,176
+10     detailed placement   -0.46         -3.58          -0.21       4,435     n/a     1,559,721
+11     detailed placement   -1.00         -7.00          -0.21       not run   n/a     1,567,067
+12     detailed placement   -0.17         -1.41          -0.25       2,440     n/a     1,547,081
+13     detailed route       -4.26         -318.07        -0.009      0         0       not kept
+14     detailed placement   -0.02         -0.04          -0.55       1         n/a     1,546,842
+15     detailed route       -4.05         -255.57        -0.037      0         0       not kept
+16     clock tree           -0.025        -0.054         +0.037      3         n/a     not kept
+17     sign-off             -2.635        -286.2         -0.023      0         0       1,622,437
+18     global route         not timed     not timed      not timed   1         n/a     not kept
+19     timing ECO           -1.819        -256.7         +0.031      0         6       not kept
+20     sign-off             -0.674        -9.18          +0.052      0         36,287  1,619,024
+21     partial sign-off     -0.633        -8.36          +0.050      0         0       not kept
+22     partial sign-off     -0.034        -0.054         -0.008      0         0       1,627,151
+23     sign-off             +0.059        0              +0.030      0         0       1,627,543
+24     sign-off             +0.065        0              +0.028      0         0       1,627,639
+25     sign-off             +0.072        0              +0.030      0         0       1,627,401
+26a    ECO, stopped         +0.006        0              +0.042      0         0       not kept
+26b    timing sign-off      -0.033        -0.033         +0.044      0         0       not kept
+27a    sign-off             +0.010        0              +0.043      0         0       1,649,869
+27b    timing sign-off      +0.048        0              +0.044      0         0       not kept
+28     global route         -1.088        -58.34         -0.111      0         n/a     not kept
+29     detailed route       -0.138        -1.14          -0.156      0         0       not kept
+30a    ECO, stopped         RSZ-0074      not timed      not timed   0         n/a     not kept
+30b    ECO, stopped         RSZ-0074      not timed      not timed   0         n/a     not kept
+30c    ECO, first round     -0.141        -0.494         +0.005      0         0       not kept
+30d    ECO, second round    -0.077        -0.131         +0.049      0         0       not kept
+30e    ECO, second round    -0.079        -0.098         +0.049      0         0       not kept
+30f    ECO, third round     -0.159        -0.159         +0.057      0         0       not kept
+30g    ECO, third round     +0.020        0              +0.060      0         0       not kept
+31     sign-off             +0.043        0              +0.043      0         0       1,649,841
+31e    ECO sign-off         +0.046        0              +0.053      0         0       1,651,924
+=====  ===================  ============  =============  ==========  ========  ======  ===============
 
 DRC is not counted before routing. Run 25 is the clean rebuild of run 24's flow
 (runs/22_fitted_parasitics.rst, section 9). From run 26, sign-off reads the
@@ -68,7 +70,9 @@ builds of one commit; run 26a's row is the flow's extraction after the first
 ECO round, where its second round stopped. Run 29 buffered the hunt READ flops
 with far loads in a scratch copy of the flow and was not kept. Runs 30a to 30g
 are release B ECO rounds on run 27a's routed database, timed with release B's
-views on the flow's extraction (runs/30_release_b_clock_moves.rst).
+views on the flow's extraction (runs/30_release_b_clock_moves.rst). Run 31 is
+the clean build of both levels: its row gives level ``pfm`` and row 31e level
+``pfm_eco``, on release B's views (runs/31_release.rst).
 
 2. Records
 ==========
@@ -124,7 +128,11 @@ views on the flow's extraction (runs/30_release_b_clock_moves.rst).
   delay at capturing registers and SRAM ports and clock advance at launching
   READ flops, and the tool stops that set the order of those moves.
 
-The picture layout.png shows the routed layout of run 27a from its GDS.
+- 31_release.rst: both levels built and signed off from a clean clone,
+  the production release B ECO, and the release runs of release 1.0.
+
+The picture layout.png shows the routed layout of level ``pfm_eco`` of run 31
+from its GDS.
 The picture placed.png shows the floorplan of run 14 on the reference
 build: macros in blue with their keep-outs in orange and their channels
 hatched in yellow, standard cells in black, TopMetal1 straps in red, Metal5
