@@ -115,6 +115,16 @@ Run 30g's final database, checked with the ECO's own scripts against run
     withdrawn_cells: PASS
     frozen_geometry: PASS (0 differences)
 
+Run 30h repeated the whole ECO on run 27a with the stages of commit
+2943329, as make runs them (the SRAM port delay in every round, three
+rounds): -0.105 ns after the first round, -0.034 ns after the second and
++0.001 ns of setup and +0.054 ns of hold after the third, with 243 instances
+(0.69%) changed. Its whole sign-off run on release B passed every check but
+``record``, for which level ``pfm_eco`` then had no recorded figures, with
++0.001 ns of setup and +0.052 ns of hold. Run 30i tried a target of 0.1 ns
+for the clock moves instead of 0.05 ns; the first round's estimate after the
+clock delay read -3.199 ns, and the run was stopped and the change dropped.
+
 5. Run 29
 =========
 
@@ -141,7 +151,10 @@ was not taken into the flow. Its release B trial was not run.
 6. Not done
 ===========
 
-Runs 30a to 30g are scratch runs outside make, on the flow files of their
+Runs 30a to 30i are scratch runs outside make, on the flow files of their
 time. The rounds' figures depend on the thread count through the detailed
-router (runs 30c and 30d differ only in it). No GDS or sign-off run was made
-of them, apart from the timing check named in the run table.
+router (runs 30c and 30d differ only in it). Run 30g's database had a timing
+check at sign-off (+0.020 ns of setup, +0.053 ns of hold), whose parasitics
+check failed because each clock delay buffer and its net shared a name
+(fixed in commit 2943329), and run 30h's a whole sign-off run. The others
+were judged on the flow's extraction only.

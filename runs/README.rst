@@ -59,6 +59,8 @@ Run    Stage reached        WNS (ns)      TNS (ns)       Hold (ns)   Overflow  D
 30e    ECO, second round    -0.079        -0.098         +0.049      0         0       not kept
 30f    ECO, third round     -0.159        -0.159         +0.057      0         0       not kept
 30g    ECO, third round     +0.020        0              +0.060      0         0       not kept
+30h    ECO sign-off         +0.001        0              +0.052      0         0       1,652,358
+30i    ECO, stopped         not kept      not kept       not kept    0         n/a     not kept
 31     sign-off             +0.043        0              +0.043      0         0       1,649,841
 31e    ECO sign-off         +0.046        0              +0.053      0         0       1,651,924
 =====  ===================  ============  =============  ==========  ========  ======  ===============
@@ -68,7 +70,7 @@ DRC is not counted before routing. Run 25 is the clean rebuild of run 24's flow
 kit's own cell Liberty (revision 0.1.4), and each pair a and b is two clean
 builds of one commit; run 26a's row is the flow's extraction after the first
 ECO round, where its second round stopped. Run 29 buffered the hunt READ flops
-with far loads in a scratch copy of the flow and was not kept. Runs 30a to 30g
+with far loads in a scratch copy of the flow and was not kept. Runs 30a to 30i
 are release B ECO rounds on run 27a's routed database, timed with release B's
 views on the flow's extraction (runs/30_release_b_clock_moves.rst). Run 31 is
 the clean build of both levels: its row gives level ``pfm`` and row 31e level
