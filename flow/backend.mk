@@ -115,27 +115,34 @@ $(FINAL_GDS): $(BUILD)/gds.sha
 	  -rd in_db=$(FINAL_DB) -rd lefs="$(KIT_LEFS)" -rd gds="$(KIT_GDS)" -rd layer_map=$(LAYER_MAP) \
 	  -rd out_gds=$@,$(BUILD)/logs/gds.log)
 
-# Each corner's Liberty and SPEF are written in a session of their own, since
-# with several corners loaded a timing model mixes their clock-to-output.
-$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(BUILD)/views.sha
-	@mkdir -p $(VIEWS_DIR)
-	IN_DB=$(FINAL_DB) VIEW_CORNER=$* VIEW_LIBS="$(LIBS_$*)" VIEW_RCX=$(RCX) VIEW_SCALE=$(SCALE_$*) \
-	  VIEW_SDC=constraints/func.sdc VIEW_LIBERTY=$(VIEWS_DIR)/$(TOP)_$*.lib VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_$*.spef \
-	  $(call run,$(OPENROAD) -no_init -exit flow/views.tcl,$(BUILD)/logs/views_$*.log)
+# $(call view_rules,DIR,DB,NETLIST,GDS,LIBS,RCX,LOGS,STAMP) gives the rules
+# of one level's views: Liberty and SPEF for each corner from the views LIBS_*
+# and rules RCX, LEF, netlist, GDS and the SDC of each mode. Each corner is
+# written in a session of its own, since with several corners loaded a
+# timing model mixes their clock-to-output.
+define view_rules
+$(1)/$(TOP)_%.lib $(1)/$(TOP)_%.spef: $(BUILD)/$(8).sha
+	@mkdir -p $(1)
+	IN_DB=$(2) VIEW_CORNER=$$* VIEW_LIBS="$$($(5)_$$*)" VIEW_RCX=$(6) VIEW_SCALE=$$(SCALE_$$*) \
+	  VIEW_SDC=constraints/func.sdc VIEW_LIBERTY=$(1)/$(TOP)_$$*.lib VIEW_SPEF=$(1)/$(TOP)_$$*.spef \
+	  $$(call run,$(OPENROAD) -no_init -exit flow/views.tcl,$(7)/views_$$*.log)
 
-$(VIEWS_DIR)/$(TOP).lef: $(BUILD)/views.sha
-	@mkdir -p $(VIEWS_DIR)
-	IN_DB=$(FINAL_DB) VIEW_LEF=$@ \
-	  $(call run,$(OPENROAD) -no_init -exit flow/views.tcl,$(BUILD)/logs/views_lef.log)
+$(1)/$(TOP).lef: $(BUILD)/$(8).sha
+	@mkdir -p $(1)
+	IN_DB=$(2) VIEW_LEF=$$@ \
+	  $$(call run,$(OPENROAD) -no_init -exit flow/views.tcl,$(7)/views_lef.log)
 
-$(VIEWS_DIR)/$(TOP).v: $(FINAL_DB)
-	@mkdir -p $(VIEWS_DIR)
-	cp $(BUILD)/final.v $@
+$(1)/$(TOP).v: $(2)
+	@mkdir -p $(1)
+	cp $(3) $$@
 
-$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+$(1)/$(TOP).gds: $(4)
+	@mkdir -p $(1)
+	cp $$< $$@
 
-$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+$(1)/$(TOP)_%.sdc: constraints/%.sdc
+	@mkdir -p $(1)
+	cp $$< $$@
+endef
+
+$(eval $(call view_rules,$(VIEWS_DIR),$(FINAL_DB),$(BUILD)/final.v,$(FINAL_GDS),LIBS,$(RCX),$(BUILD)/logs,views))

@@ -103,29 +103,7 @@ RELB_LIBS_slow := $(RELB_CELL_LIB) $(MACRO_LIBS)
 RELB_LIBS_typ  := $(RELB_TYP_LIB) $(TYP_MACRO_LIBS)
 RELB_LIBS_fast := $(RELB_FAST_LIB) $(FAST_MACRO_LIBS)
 
-$(ECO_VIEWS_DIR)/$(TOP)_%.lib $(ECO_VIEWS_DIR)/$(TOP)_%.spef: $(BUILD)/eco_views.sha
-	@mkdir -p $(ECO_VIEWS_DIR)
-	IN_DB=$(ECO_FINAL_DB) VIEW_CORNER=$* VIEW_LIBS="$(RELB_LIBS_$*)" VIEW_RCX=$(RELB_RCX) VIEW_SCALE=$(SCALE_$*) \
-	  VIEW_SDC=constraints/func.sdc VIEW_LIBERTY=$(ECO_VIEWS_DIR)/$(TOP)_$*.lib \
-	  VIEW_SPEF=$(ECO_VIEWS_DIR)/$(TOP)_$*.spef \
-	  $(call run,$(OPENROAD) -no_init -exit flow/views.tcl,$(ECO_DIR)/logs/views_$*.log)
-
-$(ECO_VIEWS_DIR)/$(TOP).lef: $(BUILD)/eco_views.sha
-	@mkdir -p $(ECO_VIEWS_DIR)
-	IN_DB=$(ECO_FINAL_DB) VIEW_LEF=$@ \
-	  $(call run,$(OPENROAD) -no_init -exit flow/views.tcl,$(ECO_DIR)/logs/views_lef.log)
-
-$(ECO_VIEWS_DIR)/$(TOP).v: $(ECO_FINAL_DB)
-	@mkdir -p $(ECO_VIEWS_DIR)
-	cp $(ECO_DIR)/final.v $@
-
-$(ECO_VIEWS_DIR)/$(TOP).gds: $(ECO_GDS)
-	@mkdir -p $(ECO_VIEWS_DIR)
-	cp $< $@
-
-$(ECO_VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc
-	@mkdir -p $(ECO_VIEWS_DIR)
-	cp $< $@
+$(eval $(call view_rules,$(ECO_VIEWS_DIR),$(ECO_FINAL_DB),$(ECO_DIR)/final.v,$(ECO_GDS),RELB_LIBS,$(RELB_RCX),$(ECO_DIR)/logs,eco_views))
 
 $(ECO_VIEWS_DIR)/release_b.py: scripts/release_b.py
 	@mkdir -p $(ECO_VIEWS_DIR)
