@@ -111,7 +111,7 @@ The following tools must be on the PATH, with the IHP SG13G2 PDK under `$PDK_ROO
 | KLayout | GDS and the layout picture |
 | GNU make, Python 3 with NumPy | flow, checks, model and the wire fit |
 
-Stages run on `THREADS` threads (7 unless set on make's command line), at which runs 26 to 31 ran. Two clean builds
+Stages run on `THREADS` threads (7 unless set on make's command line), at which runs 26, 27 and 31 ran. Two clean builds
 at that count are identical up to the detailed route and part in the first timing ECO round (runs/26_kit_views.rst,
 section 6). Icarus 13 cannot compile the RTL's SystemVerilog, so the four-state check simulates the routed netlist
 with cell models taken from the Liberty.
