@@ -22,11 +22,11 @@ Interface Specification.
 1.2 Views
 ---------
 
-The frozen views are written by ``make views`` into ``build/pfm/views/``. The
-ECO's views will be written by ``make eco_views`` into
-``build/pfm/eco/views/`` under the same file names. They do not exist yet,
-because the production ECO has not been run. The views of both levels are
-given in the following table.
+The frozen views are written by ``make views`` into ``build/pfm/views/``, and
+the ECO's by ``make eco_views`` into ``build/pfm/eco/views/`` under the same
+file names. Both sets were built by the ``make signoff`` of run 31, which
+signed off both levels. The views of both levels are given in the following
+table.
 
 ================== ========================== =============================== ===================================
 View               File                       ``pfm``                         ``pfm_eco``
@@ -50,10 +50,11 @@ release B script   ``release_b.py``           not used                        co
 Each corner's Liberty and SPEF are written in a session that loads only that
 corner, because with several corners loaded the timing model mixes their
 clock-to-output times. The SPEF is extracted with the OpenRCX pattern rules
-and its capacitance scaled as sign-off scales it. The Liberty models are timed
-in mode ``func`` with propagated clocks. In ``pfm_eco`` the cell Liberty and
-the extraction rules are release B's, and the SRAM views are the kit's, which
-release B leaves unchanged. The SRAM fast views are characterized at -55 C.
+and its capacitance scaled as sign-off scales it. The Liberty models are
+timed in mode ``func`` with propagated clocks and without the SDC's driving
+cell. In ``pfm_eco`` the cell Liberty and the extraction rules are release
+B's, and the SRAM views are the kit's, which release B leaves unchanged.
+The SRAM fast views are characterized at -55 C.
 
 The SDC views are the block's own constraints. They source the sign-off
 installation's ``/opt/signoff/sdc.tcl`` to find the mean clock arrival at the
