@@ -13,6 +13,23 @@ seen at the ports and registers. The framing and path-check rules behind the
 mask, the status and the counters are in the Tulcea-PFM Specification and
 Plan, sections 2 to 7.
 
+The block exists in two revisions, which differ only in their registers and
+in ``irq``. Revision 1.0 is the frozen design and its release B ECO (sign-off
+levels ``pfm`` and ``pfm_eco``). Revision 1.1 (level ``pfm_interval``) adds an
+interrupt at the end of every one-second interval, so that software reads the
+held counters once a second without polling. The differences are given in the
+following table, and every other statement holds for both.
+
+=============================== ========================= =========================================
+Item                            Revision 1.0              Revision 1.1
+=============================== ========================= =========================================
+ID                              0x5046_4D31               0x5046_4D32
+0x003 and 0x006                 read 0, writes ignored    GLOBAL_EVENT and GLOBAL_ENABLE (5.6)
+``irq``                         any IRQ_PENDING bit       any IRQ_PENDING bit, or INTERVAL and its
+                                                          enable (5.5)
+interrupt record                IRQ_PENDING               IRQ_PENDING and GLOBAL_EVENT
+=============================== ========================= =========================================
+
 2. Ports
 ========
 
@@ -146,11 +163,13 @@ ignore writes.
 ============== ================== ====== ============ =================================
 Address        Name               Access Reset        Fields
 ============== ================== ====== ============ =================================
-0x000          ID                 RO     0x5046_4D31  [31:0] identifier
+0x000          ID                 RO     0x5046_4D32  [31:0] identifier (1.0: 0x5046_4D31)
 0x001          IRQ_ENABLE         RW     0x0          [3:0] enable of event bits 3 to 0
 0x002          CHANNELS           RO     CHANNELS     [6:0] the CHANNELS parameter
+0x003          GLOBAL_EVENT       W1C    0x0          [0] INTERVAL (1.1 only)
 0x004          IRQ_PENDING_LO     RO     0x0          [31:0] channels 31 to 0
 0x005          IRQ_PENDING_HI     RO     0x0          [31:0] channels 63 to 32
+0x006          GLOBAL_ENABLE      RW     0x0          [0] enable of INTERVAL (1.1 only)
 0x100 + c      CHAN_CONFIG        RW     0x0          [1:0] mode
 0x200 + c      CHAN_STATUS        RO     0x0          [9:0] see 5.3
 0x300 + c      CHAN_EVENT         W1C    0x0          [3:0] see 5.4
@@ -222,11 +241,32 @@ A write clears each event bit that is written as 1 and leaves the others.
 
 Bit c of IRQ_PENDING_LO (channel c) and of IRQ_PENDING_HI (channel c+32) is 1
 when CHAN_EVENT of channel c has a bit set that IRQ_ENABLE enables. ``irq`` is
-1 when any bit of the two registers is 1. It is computed in the ``clk`` domain
-and synchronized to ``reg_clk``, so it follows the event state within 3
+1 when any bit of the two registers is 1, and in revision 1.1 also when
+INTERVAL and GLOBAL_ENABLE bit 0 are both 1. It is computed in the ``clk``
+domain and synchronized to ``reg_clk``, so it follows the event state within 3
 ``reg_clk`` cycles.
 
-5.6 Counters
+5.6 Interval event
+------------------
+
+In revision 1.1, INTERVAL (GLOBAL_EVENT bit 0) is set in the ``clk`` cycle in
+which the counter unit swaps its active and held sets, that is when the held
+set starts to show the second just closed. A swap that is deferred past a
+flush (Specification and Plan, section 6.3) sets INTERVAL when it is taken,
+not at the strobe edge. Nothing else sets it. A swap taken while the core
+still initializes after a core reset, as when ``sec_strobe`` is already high
+when the reset ends, sets nothing, since no second has closed. INTERVAL stays
+set until the host writes 1 to bit 0 of GLOBAL_EVENT.
+
+GLOBAL_ENABLE bit 0 enables INTERVAL onto ``irq``. It does not affect whether
+INTERVAL is set. The other bits of both registers read 0 and ignore writes,
+so the register port still takes only ``rp_wdata[3:0]``.
+
+A host that takes the interval interrupt reads the held counters, then writes
+1 to GLOBAL_EVENT bit 0. Counters read before the next swap all belong to the
+second that set INTERVAL.
+
+5.7 Counters
 ------------
 
 COUNTER reads the held set, which holds the counts of the last complete second
@@ -254,6 +294,7 @@ counts are flushed, as the Specification and Plan states in section 6.3.
 
 ``rst_n`` must be low for at least 80 ns (9 ``clk`` periods). It clears the
 configuration (every channel off), IRQ_ENABLE, status, events and counters,
+and in revision 1.1 GLOBAL_EVENT and GLOBAL_ENABLE,
 and drops the words in the pipeline. ``pd_valid`` is 0 while the core is in
 reset. The internal reset is released two ``clk`` edges after ``rst_n``
 rises, and from then on the outputs again follow the inputs 6 cycles later.
@@ -305,10 +346,12 @@ first transfer after the reset ends      ``rp_req`` is sampled from the first
                                          acknowledge of an abandoned transfer
 ======================================== ==============================================
 
-A transfer that executes twice is harmless for reads, CHAN_CONFIG and
-IRQ_ENABLE. A CHAN_EVENT write that executes twice can clear an event that
-was set between the two executions. After a port reset, software should read
-CHAN_STATUS of the channels it watches rather than rely on CHAN_EVENT. ``irq``
+A transfer that executes twice is harmless for reads, CHAN_CONFIG,
+IRQ_ENABLE and GLOBAL_ENABLE. A CHAN_EVENT or GLOBAL_EVENT write that executes
+twice can clear an event that was set between the two executions, INTERVAL
+included. After a port reset, software should read CHAN_STATUS of the
+channels it watches rather than rely on CHAN_EVENT, and should take a second
+as closed when the held counters change rather than rely on INTERVAL. ``irq``
 returns within 3 ``reg_clk`` cycles after the release.
 
 6.3 Both resets
@@ -346,7 +389,9 @@ words still in the pipeline, the order is free.
 
 When a CHAN_EVENT write clears a bit in the same ``clk`` cycle as a status
 write sets it, the new event wins and the bit stays set. Otherwise the write
-clears exactly the bits written as 1.
+clears exactly the bits written as 1. In revision 1.1 the same holds for
+GLOBAL_EVENT: a write of 1 to INTERVAL in the cycle of a swap leaves INTERVAL
+set.
 
 7.4 Interrupt
 -------------
@@ -355,7 +400,11 @@ An IRQ_ENABLE write and an event in the same cycle need no order, because
 ``irq`` is the OR of the current enables and events. ``irq`` lags the core
 state by up to 3 ``reg_clk`` cycles, so it can still be high when ``rp_ack``
 of the write that cleared the last enabled event rises. Software should take
-IRQ_PENDING as the record and ``irq`` as a prompt to read it.
+the interrupt record as the truth and ``irq`` as a prompt to read it. The
+record is IRQ_PENDING in revision 1.0, and IRQ_PENDING with GLOBAL_EVENT and
+GLOBAL_ENABLE in revision 1.1: ``irq`` settles to 1 exactly when a pending bit
+is 1 or INTERVAL and its enable are both 1. A GLOBAL_ENABLE write and a swap
+in the same cycle need no order either.
 
 7.5 Reconfiguration of a channel in traffic
 -------------------------------------------
