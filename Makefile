@@ -141,8 +141,10 @@ congestion_map: $(PLACED_RPT)
 	  $(OPENROAD) -python -exit flow/save_image.py
 
 # CI stops at global placement, and times the ECO level's constraints there
-# on release B. Every step runs even after one fails, and a missing sign-off
-# configuration fails rather than being skipped.
+# on release B. The interval level's patched copy is built, its bench run
+# and its synthesis timed early on release B. Every step runs even after one
+# fails, and a missing sign-off configuration fails rather than being
+# skipped.
 ci:
 	@failed=""; \
 	test -f signoff/$(DESIGN).toml || { echo "ci: signoff/$(DESIGN).toml is missing"; exit 1; }; \
@@ -155,15 +157,23 @@ ci:
 	tests/release_b_test.sh || failed="$$failed release_b_script"; \
 	$(MAKE) --no-print-directory release_b || failed="$$failed release_b"; \
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --early $(GLOBAL_DB) || failed="$$failed eco_early"; \
+	$(SIGNOFF) validate signoff/$(DESIGN)_interval.toml || failed="$$failed interval_configuration"; \
+	$(MAKE) --no-print-directory interval_source || failed="$$failed interval_source"; \
+	$(SIGNOFF) run signoff/$(DESIGN)_interval.toml -D build=$(BUILD) --only lock,design,bench \
+	  || failed="$$failed interval_function"; \
+	$(MAKE) --no-print-directory interval_synth || failed="$$failed interval_synth"; \
+	$(SIGNOFF) run signoff/$(DESIGN)_interval.toml -D build=$(BUILD) --early $(INTERVAL_SYNTH_V) \
+	  || failed="$$failed interval_early"; \
 	if [ -n "$$failed" ]; then echo "ci: FAIL in$$failed"; exit 1; fi; \
 	echo "ci: PASS"
 
-# Both levels are built and judged in one run: the frozen design on the
-# installed kit, then its release B ECO. Each level's checks all run even
-# after one fails, and the level fails if any did. With -j2 -k the frozen
-# level's sign-off runs while the ECO is built.
+# The three levels are built and judged in one run: the frozen design on
+# the installed kit, its release B ECO, and the interval interrupt ECO on
+# top of that (signoff_interval in flow/interval.mk). Each level's checks
+# all run even after one fails, and the level fails if any did. With -j2 -k
+# a level's sign-off runs while the next ECO is built.
 .PHONY: signoff_frozen signoff_eco
-signoff: signoff_frozen signoff_eco
+signoff: signoff_frozen signoff_eco signoff_interval
 
 signoff_frozen: $$(FINAL_GDS) $(PLACED_RPT) $$(VIEW_FILES)
 	@failed=""; \
@@ -192,6 +202,7 @@ signoff_eco: $$(ECO_GDS) $$(ECO_VIEW_FILES)
 -include flow/backend.mk
 -include flow/checks.mk
 -include flow/eco.mk
+-include flow/interval.mk
 
 clean:
 	rm -rf $(BUILD) $(SCRATCH)
