@@ -1075,3 +1075,130 @@ The project's floorplan check holds the placed design to the figures of
 section 9 (utilization, core and die ratio, margins, halos, macro
 orientations, facing pairs and channel heights, pin edges and layers,
 routing layers, scan chains) and to the 8% share of section 11. With one level there is no flat-timing script.
+
+13. Release 1.1: interval interrupt by functional ECO
+=====================================================
+
+Release 1.1 adds the interval interrupt of the Tulcea-PFM Interface
+Specification (sections 5.5 and 5.6) to the released block without a new
+implementation. It is a functional ECO on the routed database of level
+``pfm_eco``, on release B's views, and is signed off as level
+``pfm_interval`` with the same limits. The frozen RTL, testbench, model,
+cases and flow and the release B ECO stay as they are, so that make still
+rebuilds both released levels unchanged.
+
+13.1 Patch and copy
+-------------------
+
+The change to the RTL, the model and the testbench is held as three patches,
+``eco/rtl.patch``, ``eco/model.patch`` and ``eco/tb.patch``. ``make
+interval_source`` applies them in that order to a copy of ``rtl/``,
+``model/``, ``tb/`` and ``tests/`` in ``build/pfm/interval/source``, writes
+the copy's cases again from the patched model, and writes the copy's
+``design.json``, which points every bench run at those cases. The bench keeps
+its twelve runs, and the interval tests join existing runs. ``make
+interval_synth`` synthesizes the copy's RTL with the frozen synthesis script,
+and that netlist is the reference against which sign-off proves the ECO
+netlist equal.
+
+In the RTL the counter unit brings out the swap that it takes, and the
+register unit holds INTERVAL and its enable in two new ``clk`` registers,
+``u_regs.interval_event`` and ``u_regs.interval_enable``, with the core
+reset. The patched synthesis has these two flops more than the frozen one.
+
+13.2 Gate-level change
+----------------------
+
+No tool derives the gate-level change, so ``flow/interval_eco.tcl`` adds it
+as cells that it names, found and connected by query. Registers keep their
+RTL names through synthesis, scan and both ECOs, and every input of the
+change is found by the register that drives it. The new flops take the names
+that the patched synthesis gives them, so that equivalence pairs them. The
+cells are given in the following table.
+
+================== ===================================== ==========================================
+Group              Cells                                 Placed beside
+================== ===================================== ==========================================
+swap detect        ``xor2`` of the active set select's   the active set select flop in the counter
+                   D and Q, ``nor2b`` with               unit, with ``buf_4`` to drive the set net
+                   ``init_active``, ``buf_4``            about 1 mm to the register unit
+init_active        ``buf_2``                             its flop, since its own paths have
+                                                         0.2 ns of setup slack
+address decode     ``buf_2`` on address bits 0 to 2,     the address flops, and the read data
+                   two ``nor4`` and a ``nand3b`` for     flops for the offset terms
+                   page 0 and offset bits 7 to 3,
+                   offset 0, 3 and 6 terms
+register writes    ``and2`` of the decode stage and      the decode stage, write flag and write
+                   write flag, ``nand3`` clear of        data flops
+                   INTERVAL, ``and2`` enable write
+interval registers two ``sdfrbpq_1``, ``a21o`` next      the read data flops, their main load
+                   state of INTERVAL (set wins), ``mux2``
+                   of the enable
+interrupt          ``a21o`` ahead of the core's          the interrupt register
+                   interrupt register
+read data          ``nor2`` plain read, ``a22oi``,       the read data flops of bits 0 and 1
+                   ``nand2b``, ``and2`` and ``xor2`` on
+                   bit 0, ``a21o`` on bit 1
+================== ===================================== ==========================================
+
+Bit 0 of the old read value is 1 for ID and 0 at offsets 3 and 6, and bit 1
+is 0 for ID, so bit 0 is inverted where it differs from revision 1.1 and
+bit 1 is set for ID. The read data paths through the new gates are the
+register read paths that were the second class of release B misses (section
+11).
+
+Each cell is placed at the mean of the cells that it connects to, and an
+incremental legalization moves only the new cells. The two flops join the
+nearest ``clk`` leaf of the tree that still has room under the fanout limit
+of 8, so no clock buffer is added, and take the core reset and scan enable
+from the nearest nets with room that come from the same source through
+buffers alone. They enter the core chain link that passes nearest to them,
+between a flop and its successor, so that neither ends a chain. The ECO
+writes its own chain report, traced from its final database through buffers
+and hold delay cells, and the scan shift check reads it.
+
+13.3 Timing of the added paths
+------------------------------
+
+The changed nets are routed globally, and the new paths are timed at global
+route, with the new nets on the router's estimate and every other net on the
+extraction of the ``pfm_eco`` database, before any of them is routed in
+detail. A read data register left with less than 0.1 ns of setup slack there
+is clocked one ``buf_2`` stage later (about 0.15 ns at the slow corner and
+0.07 ns at the fast one), if its inputs keep 0.02 ns of hold after it. Its
+outputs go to the port side with over 7 ns to spare.
+
+13.4 Stages
+-----------
+
+``make interval_eco`` runs the ECO on the same build in the stages of the
+following table, which follow the release B ECO's. Clock moves are left out:
+the change adds no path that needs one beyond the read data delay above.
+
+=================== ================================================================
+Stage               Work
+=================== ================================================================
+interval_change     fill removed, cells added and placed, changed nets routed
+                    globally and timed, read data clock delay, detailed route
+interval_antennas   antenna repair, then extraction on the release B rules
+interval_repair     repair on that extraction, run only for a miss, reroute,
+                    extraction
+interval_repair_2   the same on interval_repair's extraction
+finish, gds         fill, final database, netlist, chain report and GDS
+=================== ================================================================
+
+``make interval_views`` writes the hand-off views of ``pfm_interval`` as for
+``pfm_eco``, with the release B script beside them.
+
+13.5 Sign-off
+-------------
+
+``signoff/pfm_interval.toml`` includes the locked limits, times every corner
+with release B's cell Liberty and extraction rules, reads the copy's
+``design.json``, and compares the ECO netlist with the copy's synthesis. Its
+``[frozen]`` table starts from the ``pfm_eco`` database and keeps ports, pins,
+pin order and outline. The ECO's own targets are checked by scripts that
+``make signoff`` runs on the ``pfm_eco`` and ``pfm_interval`` databases of one
+build: at most 15% of the ``pfm_eco`` instances changed, no withdrawn cell,
+no macro, pin or outline moved, and the floorplan, clock-gate, scan shift and
+four-state checks on the new database.
