@@ -1120,11 +1120,11 @@ cells are given in the following table.
 Group              Cells                                 Placed beside
 ================== ===================================== ==========================================
 swap detect        ``xor2`` of the active set select's   the active set select flop in the counter
-                   D and Q, ``nor2b`` with               unit, with ``buf_4`` to drive the set net
-                   ``init_active``, ``buf_4``            about 1 mm to the register unit
+                   D and Q, ``and2`` with the end of     unit, with ``buf_4`` to drive the set net
+                   initialization, ``buf_4``             about 1 mm to the register unit
 init_active        ``buf_2``                             its flop, since its own paths have
                                                          0.2 ns of setup slack
-address decode     ``buf_2`` on address bits 0 to 2,     the address flops, and the read data
+address decode     ``buf_2`` on address bits 0 to 3,     the address flops, and the read data
                    two ``nor4`` and a ``nand3b`` for     flops for the offset terms
                    page 0 and offset bits 7 to 3,
                    offset 0, 3 and 6 terms
@@ -1140,6 +1140,11 @@ read data          ``nor2`` plain read, ``a22oi``,       the read data flops of 
                    ``nand2b``, ``and2`` and ``xor2`` on
                    bit 0, ``a21o`` on bit 1
 ================== ===================================== ==========================================
+
+``init_active`` resets to 1, and synthesis holds such a register inverted in a
+clearing flop, so that flop's output is high once initialization has ended
+and feeds the ``and2`` directly. The equivalence check found the first
+version of the change, which took the output as ``init_active`` itself.
 
 Bit 0 of the old read value is 1 for ID and 0 at offsets 3 and 6, and bit 1
 is 0 for ID, so bit 0 is inverted where it differs from revision 1.1 and
