@@ -11,8 +11,9 @@ timing budgets across boundaries and corners, the clock and power plans, and
 the hazards of the design itself. Each finding below is stated with the case
 that fails, and the fix now stands in the Tulcea-PFM Specification and Plan
 or the Tulcea-PFM Interface Specification. Rows 1 to 11 come from the first
-review, rows S1 to S3 from a second review of the revised plan, and rows C1
-to C5 from the review of the closure and ECO plan. Section
+review, rows S1 to S3 from a second review of the revised plan, rows C1
+to C5 from the review of the closure and ECO plan, and rows I1 to I7 from the
+review of release 1.1, the interval interrupt by functional ECO (section 13). Section
 numbers refer to the Specification and Plan unless another document is
 named.
 
@@ -279,3 +280,77 @@ The findings are listed in the following table.
      - ``tests/eco_checks_test.sh`` (a macro moved by 0.48 um and a pin
        box shifted both fail), and ``make signoff`` of run 31 (9 macros and
        216 ports compared, no difference).
+   * - I1
+     - An enable in IRQ_ENABLE bit 4 needs a new ``reg_clk`` flop
+     - The frozen netlist captures only ``rp_wdata[3:0]`` on ``reg_clk``.
+       Bit 4 would need a new ``reg_clk`` flop, a new port buffer and a
+       place in chain 7. In a core chain it would give a chain with two
+       clocks, which the floorplan check fails and the shift constraints do
+       not time.
+     - serious
+     - The enable is bit 0 of a new register, GLOBAL_ENABLE at 0x006, so the
+       ECO adds only two ``clk`` flops, neither of them last in its chain,
+       and ``rp_wdata[31:4]`` stay unread (Interface Specification, section
+       5.6).
+     - Equivalence of the ECO netlist with the patched synthesis, and the
+       floorplan check and scan shift on the ECO database, in the scratch
+       run 32b and in run 33 (runs/32_interval_eco.rst).
+   * - I2
+     - The existing bench runs fail on the patched RTL
+     - The cases are generated from the model and read from the frozen
+       ``tests/cases``, so ``channels`` and ``resets`` expect ID 0x5046_4D31
+       and fail on 0x5046_4D32. The design already has the twelve runs that
+       are allowed.
+     - serious
+     - make writes the copy's cases from the patched model, and the copy's
+       ``design.json`` points every run at them with ``+cases``. The interval
+       tests join existing runs (section 13.1).
+     - The bench, gatesim and mutants of level ``pfm_interval``, in CI and in
+       run 33.
+   * - I3
+     - A W1C of GLOBAL_EVENT can execute twice after a port reset
+     - A ``reg_rst_n`` pulse under a held ``rp_req`` issues the access again,
+       and an INTERVAL set between the two executions is cleared.
+     - minor
+     - Stated in the Interface Specification, section 6.2, beside CHAN_EVENT.
+     - ``+test=resets``, which clears GLOBAL_EVENT in traffic around the
+       resets.
+   * - I4
+     - INTERVAL set by a swap during initialization
+     - A strobe high when the core leaves reset counts as an edge, so a swap
+       about two cycles after the reset would set INTERVAL with no second
+       closed.
+     - minor
+     - A swap taken during initialization sets nothing (Interface
+       Specification, section 5.6).
+     - ``+test=resets``: a strobe held high across a core reset, after which
+       INTERVAL reads 0.
+   * - I5
+     - An interrupt routine finds nothing pending
+     - The interface makes IRQ_PENDING the record of ``irq``. After an
+       INTERVAL interrupt IRQ_PENDING reads 0 while ``irq`` stays 1, and the
+       bench's check of ``irq`` against IRQ_PENDING breaks.
+     - minor
+     - The interrupt record is IRQ_PENDING and GLOBAL_EVENT together, with
+       GLOBAL_ENABLE (Interface Specification, sections 1 and 7.4).
+     - The bench's interrupt check against the whole record, in every run
+       that reads it, and ``+test=channels``, where INTERVAL alone raises
+       ``irq`` with nothing pending.
+   * - I6
+     - The unread-input allow list still names ``rp_wdata[4]``
+     - The list sits in the configuration shared by the levels, and an ECO
+       that read bit 4 would leave a false allowance.
+     - minor
+     - Moot with the fix of I1. The list stays true for all three levels.
+     - The structure check of ``pfm_interval`` (28 unread inputs, all
+       listed) in run 32b and run 33.
+   * - I7
+     - The scan shift check reads the frozen chain lengths
+     - make passes the frozen chain report, and the ECO lengthens a core
+       chain by two flops, so the check fails.
+     - minor
+     - The ECO writes its own chain report, traced from its final database,
+       and the check of ``pfm_interval`` reads it (section 13.2).
+     - Scan shift on the ``pfm_interval`` database in run 32b (chain 0 of 467
+       flops) and run 33, and ``tests/interval_checks_test.sh``, in which a
+       chain report two flops short fails.

@@ -242,9 +242,14 @@ A write clears each event bit that is written as 1 and leaves the others.
 Bit c of IRQ_PENDING_LO (channel c) and of IRQ_PENDING_HI (channel c+32) is 1
 when CHAN_EVENT of channel c has a bit set that IRQ_ENABLE enables. ``irq`` is
 1 when any bit of the two registers is 1, and in revision 1.1 also when
-INTERVAL and GLOBAL_ENABLE bit 0 are both 1. It is computed in the ``clk``
-domain and synchronized to ``reg_clk``, so it follows the event state within 3
-``reg_clk`` cycles.
+INTERVAL and GLOBAL_ENABLE bit 0 are both 1. It is registered in the ``clk``
+domain one cycle after the event state changes, then passes a two-flop
+synchronizer and an output register in ``reg_clk``. It therefore follows the
+event state within one ``clk`` cycle and 3 ``reg_clk`` cycles (56.5 ns), and
+one ``reg_clk`` cycle later when the first synchronizer stage resolves late.
+Revision 1.0 of this document gave 3 ``reg_clk`` cycles alone, which leaves
+out the ``clk`` register. The design was never built that way, and the
+figure is corrected for both revisions.
 
 5.6 Interval event
 ------------------
@@ -352,7 +357,7 @@ twice can clear an event that was set between the two executions, INTERVAL
 included. After a port reset, software should read CHAN_STATUS of the
 channels it watches rather than rely on CHAN_EVENT, and should take a second
 as closed when the held counters change rather than rely on INTERVAL. ``irq``
-returns within 3 ``reg_clk`` cycles after the release.
+returns within 3 ``reg_clk`` cycles after the internal release.
 
 6.3 Both resets
 ---------------
@@ -398,7 +403,8 @@ set.
 
 An IRQ_ENABLE write and an event in the same cycle need no order, because
 ``irq`` is the OR of the current enables and events. ``irq`` lags the core
-state by up to 3 ``reg_clk`` cycles, so it can still be high when ``rp_ack``
+state by up to one ``clk`` cycle and 3 ``reg_clk`` cycles (section 5.5), so it
+can still be high when ``rp_ack``
 of the write that cleared the last enabled event rises. Software should take
 the interrupt record as the truth and ``irq`` as a prompt to read it. The
 record is IRQ_PENDING in revision 1.0, and IRQ_PENDING with GLOBAL_EVENT and
