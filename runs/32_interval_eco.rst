@@ -119,8 +119,12 @@ as the frozen start) passed 30 checks and failed only the record check::
             error run: runs/signoff.csv has no row for pfm_interval: run once with --record, and commit it
     figures: ... setup_slack_ns=0.052003 hold_slack_ns=0.050036 ... power_mw=75.512 ...
 
-The bench in that run was the one of commit 848e5b3, before its latency check
-of ``irq`` was added (run 33).
+The bench in that run was the bench patch of commit ddbac20, whose bound on
+the latency of ``irq`` was looser than the interface then stated. With the
+stated bound of three ``reg_clk`` cycles the ``port_protocol`` run failed
+(53.9 ns), which showed that the statement left out the core's own interrupt
+register. The interface now gives one ``clk`` cycle and three ``reg_clk``
+cycles for both revisions, and the bench checks that bound (run 33).
 
 Not run here: the hand-off views, which make writes. ``tests/interval_checks_test.sh``
 ran on run 32b's databases and saw each own check fail on its bad input.
