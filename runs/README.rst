@@ -135,7 +135,8 @@ the clean build of both levels: its row gives level ``pfm`` and row 31e level
 
 The picture layout.png shows the routed layout of level ``pfm_eco`` of run 31
 from its GDS.
-The picture placed.png shows the floorplan of run 14 on the reference
-build: macros in blue with their keep-outs in orange and their channels
-hatched in yellow, standard cells in black, TopMetal1 straps in red, Metal5
-straps in green and the ports in magenta on the die edges.
+The picture placed.png shows the placed frozen design of run 33, the clean
+build of release 1.1, written by ``make image`` from its detailed placement:
+macros in blue with their keep-outs in orange and their channels hatched in
+yellow, standard cells in black, TopMetal1 straps in red, Metal5 straps in
+green and the ports in magenta on the die edges.
