@@ -130,9 +130,9 @@ check_floorplan: $(GLOBAL_DB)
 image: $(DETAIL_DB)
 	IN_DB=$(DETAIL_DB) IMAGE=runs/placed.png $(OPENROAD) -python -exit flow/save_image.py
 
-# The picture of the ECO's final layout that the README shows.
-layout_image: $$(ECO_GDS)
-	$(KLAYOUT) -b -r flow/gds_image.py -rd gds=$(ECO_GDS) \
+# The picture of the interval ECO's final layout that the README shows.
+layout_image: $$(INTERVAL_GDS)
+	$(KLAYOUT) -b -r flow/gds_image.py -rd gds=$(INTERVAL_GDS) \
 	  -rd layers=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd image=runs/layout.png
 
 # The placed picture with the global router's overflowing tiles drawn on it.
