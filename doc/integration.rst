@@ -8,10 +8,14 @@ Tulcea-PFM Integration Notes
 1.1 Levels
 ----------
 
-Tulcea-PFM is delivered as one hard block, top module ``pfm_top``, at two
+Tulcea-PFM is delivered as one hard block, top module ``pfm_top``, at three
 levels of the same design. Level ``pfm`` is the frozen design on the installed
 IHP SG13G2 kit. Level ``pfm_eco`` is the same database after the release B
-ECO (section 9), timed on release B's views. Release B withdraws
+ECO (section 9), timed on release B's views. Both are revision 1.0 of the
+interface. Level ``pfm_interval`` is revision 1.1: the ``pfm_eco`` database
+after a functional ECO that adds the interval interrupt (section 10), also on
+release B's views. A chip that takes revision 1.1 takes the views of
+``pfm_interval`` in place of those of ``pfm_eco``. Release B withdraws
 ``sg13g2_buf_1``, ``sg13g2_inv_1`` and ``sg13g2_dlygate4sd1_1`` and raises
 wire capacitance by 10% on Metal1 to Metal5. The release B script,
 ``scripts/release_b.py``, writes that copy of the kit into the build folder
@@ -22,11 +26,14 @@ Interface Specification.
 1.2 Views
 ---------
 
-The frozen views are written by ``make views`` into ``build/pfm/views/``, and
-the ECO's by ``make eco_views`` into ``build/pfm/eco/views/`` under the same
-file names. Both sets were built by the ``make signoff`` of run 31, which
-signed off both levels. The views of both levels are given in the following
-table.
+The frozen views are written by ``make views`` into ``build/pfm/views/``, the
+release B ECO's by ``make eco_views`` into ``build/pfm/eco/views/``, and the
+interval ECO's by ``make interval_views`` into ``build/pfm/interval/views/``,
+all under the same file names. The three sets were built by the ``make
+signoff`` of run 33, which signed off the three levels. The views of the first
+two levels are given in the following table. Those of ``pfm_interval`` are
+made alike to those of ``pfm_eco`` from the interval ECO's layout, with the
+release B script beside them.
 
 ================== ========================== =============================== ===================================
 View               File                       ``pfm``                         ``pfm_eco``
@@ -64,9 +71,9 @@ the chip.
 1.3 Outline and macros
 ----------------------
 
-The die of run 31 is 1,963.20 x 1,402.38 um (2.753 mm2), a ratio of 1.3999.
-The floorplan derives it from the frozen netlist's cell area (Tulcea-PFM
-Specification and Plan, section 9.2), and the ECO keeps it. The core lies
+The die of runs 31 and 33 is 1,963.20 x 1,402.38 um (2.753 mm2), a ratio of
+1.3999. The floorplan derives it from the frozen netlist's cell area
+(Tulcea-PFM Specification and Plan, section 9.2), and both ECOs keep it. The core lies
 21.12 um inside the west and east edges and 15.12 um inside the south and
 north edges. The LEF view obstructs Metal1 to TopMetal1 over the whole block,
 so chip wires cross it only on TopMetal2.
@@ -78,7 +85,8 @@ macros form two pairs in a column against the west and north core edges. At
 the east edge the three context macros stand level with the middle of the hunt
 column, banks 1 and 2 as a pair and bank 0 alone below them with its pins down
 toward the band. The two counter macros form a pair in the south-east corner.
-Run 31's routed database holds the macros in these places and orientations.
+The routed databases of runs 31 and 33 hold the macros in these places and
+orientations at every level.
 
 2. Pins
 =======
@@ -90,7 +98,7 @@ track of its layer. Neighbouring pins are eight tracks apart, 3.36 um on
 Metal5 and 3.84 um on Metal4. The groups are given in the following table for
 the block in R0. The extents run from the outer side of the first pin to that
 of the last, in um from the block's south-west corner, as run 31's LEF view
-gives them. The ECO moves no pin, so they hold for both levels.
+gives them. Neither ECO moves a pin, so they hold for every level.
 
 ====== ====== ===== ===================== ==================================================
 Edge   Layer  Pins  Extent (um)           Ports from the south or west end
@@ -144,9 +152,10 @@ The block's share of the static IR drop budget is 3% of the supply on each
 rail (36 mV at 1.2 V), measured from its TopMetal1 pins at the workload's
 power. The drop of the chip's distribution down to those pins adds to it, so
 the chip must hold its own distribution to the chip's total budget less the
-block's 3%. The sign-off of run 31 measured 0.67 mV (0.06%) on the worse
-rail, with 74.7 mW at the typical corner on the workload run and the grid fed
-over its TopMetal1 pins.
+block's 3%. The sign-off of run 33 measured 0.67 mV (0.06%) at ``pfm``, 0.68
+mV at ``pfm_eco`` and 0.68 mV at ``pfm_interval`` on the worse rail, with the
+grid fed over its TopMetal1 pins and the power of the workload run at the
+typical corner, 74.7, 75.5 and 75.5 mW.
 
 4. Clocks
 =========
@@ -175,34 +184,40 @@ pin, ``min_clock_tree_path`` and ``max_clock_tree_path``, with a rise and a
 fall value each. The arcs start at the block's clock pin, and the source
 latency outside the block is left to the chip. The views are written without
 the SDC's driving cell, so the chip's own driver is the only one counted into
-the clock pin. The values in the views of run 31 are given in the following
-table for both levels, with the input capacitance of the pin and, for
+the clock pin. The values in the views of run 33 are given in the following
+table for the three levels, with the input capacitance of the pin and, for
 comparison, the mean arrival at the block's registers that the sign-off of
-run 31 measured.
+run 33 measured.
 
-=========== =========== ======= ================= ================= ============ =========
-Level       Clock       Corner  Min, rise / fall  Max, rise / fall  Mean at      Pin (pF)
-                                (ns)              (ns)              registers
-                                                                    (ns)
-=========== =========== ======= ================= ================= ============ =========
-``pfm``     ``clk``     slow    1.627 / 1.633     2.384 / 2.463     2.548        0.2053
-``pfm``     ``clk``     typical 1.080 / 1.095     1.634 / 1.704     1.614        0.1895
-``pfm``     ``clk``     fast    0.764 / 0.769     1.203 / 1.238     1.094        0.1743
-``pfm``     ``reg_clk`` slow    0.674 / 0.655     0.775 / 0.778     1.033        0.0851
-``pfm``     ``reg_clk`` typical 0.435 / 0.423     0.508 / 0.507     0.652        0.0822
-``pfm``     ``reg_clk`` fast    0.298 / 0.288     0.352 / 0.349     0.431        0.0799
-``pfm_eco`` ``clk``     slow    1.669 / 1.671     2.455 / 2.532     2.625        0.2205
-``pfm_eco`` ``clk``     typical 1.109 / 1.122     1.682 / 1.750     1.661        0.2030
-``pfm_eco`` ``clk``     fast    0.784 / 0.788     1.238 / 1.272     1.123        0.1862
-``pfm_eco`` ``reg_clk`` slow    0.680 / 0.660     0.783 / 0.783     1.056        0.0904
-``pfm_eco`` ``reg_clk`` typical 0.438 / 0.426     0.513 / 0.510     0.665        0.0869
-``pfm_eco`` ``reg_clk`` fast    0.300 / 0.290     0.354 / 0.350     0.438        0.0840
-=========== =========== ======= ================= ================= ============ =========
+================ =========== ======= ================= ================= ============ =========
+Level            Clock       Corner  Min, rise / fall  Max, rise / fall  Mean at      Pin (pF)
+                                     (ns)              (ns)              registers
+                                                                         (ns)
+================ =========== ======= ================= ================= ============ =========
+``pfm``          ``clk``     slow    1.626 / 1.632     2.383 / 2.462     2.539        0.2022
+``pfm``          ``clk``     typical 1.079 / 1.094     1.633 / 1.703     1.609        0.1867
+``pfm``          ``clk``     fast    0.763 / 0.768     1.203 / 1.238     1.091        0.1719
+``pfm``          ``reg_clk`` slow    0.674 / 0.655     0.775 / 0.777     1.033        0.0851
+``pfm``          ``reg_clk`` typical 0.435 / 0.423     0.508 / 0.507     0.652        0.0822
+``pfm``          ``reg_clk`` fast    0.298 / 0.288     0.352 / 0.348     0.431        0.0799
+``pfm_eco``      ``clk``     slow    1.673 / 1.675     2.454 / 2.530     2.614        0.2162
+``pfm_eco``      ``clk``     typical 1.112 / 1.125     1.681 / 1.749     1.655        0.1992
+``pfm_eco``      ``clk``     fast    0.785 / 0.790     1.238 / 1.271     1.119        0.1829
+``pfm_eco``      ``reg_clk`` slow    0.680 / 0.660     0.783 / 0.782     1.056        0.0904
+``pfm_eco``      ``reg_clk`` typical 0.438 / 0.426     0.513 / 0.509     0.665        0.0869
+``pfm_eco``      ``reg_clk`` fast    0.300 / 0.290     0.354 / 0.350     0.438        0.0840
+``pfm_interval`` ``clk``     slow    1.673 / 1.676     2.455 / 2.531     2.614        0.2162
+``pfm_interval`` ``clk``     typical 1.112 / 1.125     1.682 / 1.750     1.655        0.1992
+``pfm_interval`` ``clk``     fast    0.786 / 0.790     1.238 / 1.272     1.119        0.1828
+``pfm_interval`` ``reg_clk`` slow    0.683 / 0.663     0.782 / 0.782     1.057        0.0906
+``pfm_interval`` ``reg_clk`` typical 0.441 / 0.428     0.512 / 0.510     0.666        0.0870
+``pfm_interval`` ``reg_clk`` fast    0.302 / 0.292     0.354 / 0.350     0.438        0.0842
+================ =========== ======= ================= ================= ============ =========
 
 The mean arrival that sign-off measures includes the driving cell that the
-SDC sets on the clock port, which the views leave out. The ECO moves the clock
-of single registers and SRAM ports (section 9), so ``pfm_eco`` is timed with
-the insertion delays of its own Liberty views.
+SDC sets on the clock port, which the views leave out. Both ECOs move the
+clock of single registers and SRAM ports (sections 9 and 10), so each ECO
+level is timed with the insertion delays of its own Liberty views.
 
 5. Port budgets
 ===============
@@ -267,7 +282,9 @@ them during shift.
 ================
 
 Scan is inserted by the flow into 8 chains, given in the following table with
-their lengths in run 31.
+their lengths in runs 31 and 33. The interval ECO adds its two flops to one
+core chain (section 10), which then holds two flops more, as the ECO's own
+chain report gives.
 
 ============ =========== ===================================== ==============
 Chains       Clock       Ports                                 Flops
@@ -289,7 +306,7 @@ from the block's pins.
 Each instance has its own demapper and payload ports, register port and
 ``irq``. The chip decodes which instance a register transfer goes to, and
 drives ``rp_req`` of that instance only. The ID register reads the same value
-in all three. The three instances take 3 x 2.753 = 8.26 mm2, and when they
+in all three, 0x5046_4D31 at revision 1.0 and 0x5046_4D32 at revision 1.1. The three instances take 3 x 2.753 = 8.26 mm2, and when they
 are placed in one row the chip's TopMetal2 straps can run across all three.
 
 9. Release B ECO
@@ -320,3 +337,55 @@ The chip therefore keeps its floorplan, pin access and supply connection
 when it takes the ECO level, and times it again with the ECO's Liberty and
 SPEF on release B. Level ``pfm_eco`` is judged by sign-off with the same
 limits as ``pfm``. The ECO's counts are given in the run records.
+
+10. Release 1.1 interval interrupt
+==================================
+
+Revision 1.1 raises ``irq`` at the end of every one-second interval, so that
+software reads the held counters once a second without polling. The ports,
+latency, pins, outline, macros and supply are those of revision 1.0. What
+changes for the chip and for software is given in the following table.
+
+==================== ==================================== ==========================================
+Item                 Revision 1.0 (``pfm``, ``pfm_eco``)  Revision 1.1 (``pfm_interval``)
+==================== ==================================== ==========================================
+ID (0x000)           0x5046_4D31                          0x5046_4D32
+GLOBAL_EVENT (0x003) reads 0, writes ignored              bit 0 INTERVAL, set at each counter swap,
+                                                          write 1 to clear
+GLOBAL_ENABLE        reads 0, writes ignored              bit 0 enables INTERVAL onto ``irq``
+(0x006)
+``irq``              any IRQ_PENDING bit                  any IRQ_PENDING bit, or INTERVAL and its
+                                                          enable
+interrupt record     IRQ_PENDING                          IRQ_PENDING, GLOBAL_EVENT and
+                                                          GLOBAL_ENABLE
+views                ``build/pfm/eco/views/``             ``build/pfm/interval/views/``
+==================== ==================================== ==========================================
+
+Software tells the revisions apart by ID. A driver for revision 1.0 that
+accepts either ID runs unchanged on revision 1.1, since both new registers
+reset to 0 and ``irq`` behaves as before until GLOBAL_ENABLE is written. The
+behaviour at the registers is in the Tulcea-PFM Interface Specification,
+sections 5.5, 5.6, 6 and 7.
+
+The functional ECO works on the routed ``pfm_eco`` database with release B's
+views. What it may change and what it keeps are given in the following
+table, with the check that holds each rule.
+
+=================== ================================================ ==================================
+Object              Rule                                             Check
+=================== ================================================ ==================================
+standard cells      two scan flops and about 30 gates added beside   ``scripts/eco_changes.py`` against
+                    their drivers and loads, no cell of ``pfm_eco``  ``pfm_eco``
+                    resized or moved, at most 15% changed
+withdrawn cells     none                                             ``scripts/withdrawn_cells.py``
+macros, outline,    as in ``pfm_eco``                                ``scripts/frozen_geometry.py``,
+pins and ports                                                       sign-off of ``pfm_interval``
+logic               equal to the synthesis of the patched RTL        sign-off of ``pfm_interval``
+clock               read data bit 1 clocked one ``buf_2`` stage      sign-off of ``pfm_interval``
+                    later
+scan                the two flops in one core chain, neither last    scan shift by the ECO's chain report
+=================== ================================================ ==================================
+
+In run 33 the ECO added 32 instances to the 35,479 instances of
+``pfm_eco`` (0.09%) and removed, resized and moved none. Its sign-off figures
+are in the README and in runs/33_release_1_1.rst.

@@ -1132,8 +1132,8 @@ register writes    ``and2`` of the decode stage and      the decode stage, write
                    write flag, ``nand3`` clear of        data flops
                    INTERVAL, ``and2`` enable write
 interval registers two ``sdfrbpq_1``, ``a21o`` next      the read data flops, their main load
-                   state of INTERVAL (set wins), ``mux2``
-                   of the enable
+                   state of INTERVAL with set winning,
+                   ``mux2`` of the enable
 interrupt          ``a21o`` ahead of the core's          the interrupt register
                    interrupt register
 read data          ``nor2`` plain read, ``a22oi``,       the read data flops of bits 0 and 1

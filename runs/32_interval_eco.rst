@@ -11,20 +11,20 @@ views, with the stages of ``flow/interval_eco.mk`` run by hand at 4 threads.
 Run 32a was the first whole pass. The equivalence check rejected it, and the
 new read path of bit 1 missed setup once extracted. Run 32b, with both fixed,
 read +0.052 ns of setup and +0.048 ns of hold on the extraction after the
-change, needed no repair round, and gave SIGNOFF PASS as level
-``pfm_interval`` (section 5). The figures are given in the following table.
+change, needed no repair round, and passed every check of a whole sign-off
+run as level ``pfm_interval`` but the record, which held no row of that level
+yet (section 6). The figures are given in the following table.
 
 ============================================ ============= ============= =============
 Figure                                       Run 31 ECO    Run 32a       Run 32b
 ============================================ ============= ============= =============
-Setup, global route, before the clock delay               +0.026 ns     +0.026 ns
-``port_rdata[1]`` setup, global route, after              +0.114 ns     +0.114 ns
+Setup, global route, before clock delay                    +0.026 ns     +0.026 ns
+``port_rdata[1]``, global route, after                     +0.114 ns     +0.114 ns
 Setup, extraction after the change           +0.046 ns     -0.024 ns     +0.052 ns
 Hold, extraction after the change            +0.048 ns     +0.048 ns     +0.048 ns
-Repair rounds that ran                                     1             0
-Cells added (change, clock delay, diodes)                  33            34
-Equivalence with the patched synthesis                     1 register    6 of 6 items
-                                                           differs
+Repair rounds that ran                                     1, stopped    0
+Cells added (change, delay, diodes)                        33            34
+Equivalence with the patched synthesis                     failed        passed
 ============================================ ============= ============= =============
 
 2. The change and the first tool stops
@@ -76,7 +76,9 @@ The equivalence check of the change alone failed on one register::
 its data and output inverted, so that flop's output is high once
 initialization has ended. The first change had taken it as ``init_active``
 itself and set INTERVAL only during initialization. The script now checks
-that the register is held so and uses the flop's output directly.
+that the register is held so and uses the flop's output directly. Run 32a's
+first repair round, which had started on the miss above, was stopped during
+its detailed route once the equivalence failure was known.
 
 4. Run 32b
 ==========

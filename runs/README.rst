@@ -63,6 +63,11 @@ Run    Stage reached        WNS (ns)      TNS (ns)       Hold (ns)   Overflow  D
 30i    ECO, stopped         not kept      not kept       not kept    0         n/a     not kept
 31     sign-off             +0.043        0              +0.043      0         0       1,649,841
 31e    ECO sign-off         +0.046        0              +0.053      0         0       1,651,924
+32a    ECO, repair round    -0.024        -0.025         +0.048      0         0       not kept
+32b    interval sign-off    +0.052        0              +0.050      0         0       1,652,372
+33     sign-off             +0.048        0              +0.044      0         0       1,649,885
+33e    ECO sign-off         +0.043        0              +0.049      0         0       1,652,097
+33i    interval sign-off    +0.043        0              +0.048      0         0       1,652,534
 =====  ===================  ============  =============  ==========  ========  ======  ===============
 
 DRC is not counted before routing. Run 25 is the clean rebuild of run 24's flow
@@ -74,7 +79,12 @@ with far loads in a scratch copy of the flow and was not kept. Runs 30a to 30i
 are release B ECO rounds on run 27a's routed database, timed with release B's
 views on the flow's extraction (runs/30_release_b_clock_moves.rst). Run 31 is
 the clean build of both levels: its row gives level ``pfm`` and row 31e level
-``pfm_eco``, on release B's views (runs/31_release.rst).
+``pfm_eco``, on release B's views (runs/31_release.rst). Runs 32a and 32b
+are the interval ECO on run 31's ``pfm_eco`` database in a scratch folder, and
+row 32b is its scratch sign-off as level ``pfm_interval``
+(runs/32_interval_eco.rst). Run 33 is the clean build of release 1.1: rows
+33, 33e and 33i give levels ``pfm``, ``pfm_eco`` and ``pfm_interval``
+(runs/33_release_1_1.rst).
 
 2. Records
 ==========
@@ -132,9 +142,15 @@ the clean build of both levels: its row gives level ``pfm`` and row 31e level
 
 - 31_release.rst: both levels built and signed off from a clean clone,
   the production release B ECO, and the release runs of release 1.0.
+- 32_interval_eco.rst: the interval interrupt ECO developed on run 31's
+  database, the equivalence check that caught an inverted flop, and the read
+  path of bit 1.
+- 33_release_1_1.rst: the three levels built and signed off from clean
+  clones, the release runs of release 1.1, and the cause of the first release
+  B round's wrong estimate.
 
-The picture layout.png shows the routed layout of level ``pfm_eco`` of run 31
-from its GDS.
+The picture layout.png shows the routed layout of level ``pfm_interval`` of
+run 33 from its GDS, drawn by ``make layout_image``.
 The picture placed.png shows the placed frozen design of run 33, the clean
 build of release 1.1, written by ``make image`` from its detailed placement:
 macros in blue with their keep-outs in orange and their channels hatched in
