@@ -94,6 +94,16 @@ setup and +0.051 ns of hold, the figures of ``pfm_eco``. Both repair rounds had
 nothing to repair. The ECO added 32 instances to the 35,479 of ``pfm_eco``
 (0.09%) and removed, resized and moved none.
 
+Comparing every net's pins between the ``pfm_eco`` and ``pfm_interval``
+databases of this build, the change gave new loads only to nets of the
+register unit (access address, write flag, write data, decode stage, counter
+wait, read data bits 0 and 1, interrupt, the chain link from
+``u_regs.channel_event[193]``), to the active set select's D and Q, to the
+``init_active`` flop's output (one buffer input beside it), to one ``clk``
+leaf, one response clock leaf, one core reset net and two scan enable nets,
+and one diode on address bit 7. No net of the hunt READ flops or of the
+UPDATE loop has a new pin.
+
 5. Sign-off
 ===========
 
