@@ -53,22 +53,24 @@ scripts/release_b.py, for `pfm_eco` and `pfm_interval`.
 ## 2. Status
 
 Release 1.1 is commit 3155399, the commit that run 33's release runs judged; later commits change documents only.
-Release 1.0 stays commit e264baf. The RTL is frozen at commit 1ef22ae with
-`CHANNELS` = 64, and the constraints and flow of release 1.0 build the frozen database; the release B ECO is the
+Release 1.0 stays commit e264baf. The RTL is frozen at commit 1ef22ae with `CHANNELS` = 64, and the constraints and flow of release 1.0 build the frozen database; the release B ECO is the
 script in flow/eco.mk on that database, and the interval ECO the script in flow/interval_eco.mk on the release B
 ECO's database, with the RTL, model and bench changes of revision 1.1 held as patches in eco/.
 
 Closed:
 - The specification (doc/plan.rst, with the functional ECO in section 13), the interface with both revisions
   (doc/interface.rst), the integration notes (doc/integration.rst) and the review table with the rows of the closure
-  and ECO review (C1 to C5) and of the release 1.1 review (I1 to I7).
+  and ECO review (C1 to C5) and of the release 1.1 review (I1 to I7). The revision 1.1 bench found that the
+  interface gave `irq`'s latency as 3 `reg_clk` cycles, leaving out the core's interrupt register; the interface now
+  gives one `clk` cycle and 3 `reg_clk` cycles for both revisions (section 5.5), which the design has always met.
 - The reference model (model/), the ten generated cases in tests/cases/, and the RTL of every unit at full size.
 - The testbench: all twelve runs pass on the RTL and on both netlists of each level; line and branch coverage is
   100%, and the mutant bars pass (29 of 30 at the default seed, 20 of 20 in control logic), at revision 1.0 and, on
   the patched copy, at revision 1.1.
 - The whole flow under make, from synthesis to a routed, filled GDS, the release B ECO, the interval ECO and the
   hand-off views of the three levels.
-- The three levels signed off by one `make signoff` (run 33), then by `signoff run --release` on each.
+- The three levels signed off by one `make signoff` (run 33, from clean clones that share one build folder, section 1),
+  then by `signoff run --release` on each.
 - The ECOs' own checks: changed share, withdrawn cells, and macros, pins and outline against the database each ECO
   started from; each is seen to fail on a bad input (tests/eco_checks_test.sh, tests/interval_checks_test.sh).
 - The first release B round's estimate of -3.167 ns after its clock delay (run 31; -3.157 ns in run 33) is a stale
