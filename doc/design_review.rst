@@ -305,8 +305,8 @@ The findings are listed in the following table.
      - make writes the copy's cases from the patched model, and the copy's
        ``design.json`` points every run at them with ``+cases``. The interval
        tests join existing runs (section 13.1).
-     - The bench, gatesim and mutants of level ``pfm_interval``, in CI and in
-       run 33.
+     - The bench of level ``pfm_interval`` in CI, and its bench, gatesim and
+       mutants in run 33.
    * - I3
      - A W1C of GLOBAL_EVENT can execute twice after a port reset
      - A ``reg_rst_n`` pulse under a held ``rp_req`` issues the access again,

@@ -1043,10 +1043,11 @@ every pin's shapes as frozen).
 12. Sign-off
 ============
 
-The levels are ``pfm`` (the frozen design on the installed kit) and
-``pfm_eco`` (the ECO on release B), with the same locked limits. Both are
-timed in modes ``func`` and ``shift`` at the kit's slow, typical and fast
-corners, with hold also at the fast corner. The workload run prints
+The levels are ``pfm`` (the frozen design on the installed kit),
+``pfm_eco`` (the ECO on release B) and, from release 1.1, ``pfm_interval``
+(section 13), with the same locked limits. Each is timed in modes ``func``
+and ``shift`` at the slow, typical and fast corners of its views, with hold
+also at the fast corner. The workload run prints
 ``FIGURE throughput_mbps`` and ``FIGURE latency_cycles``, held to at least
 3,760 Mbit/s and at most 7 cycles. Throughput is counted as words per cycle in
 steady state, after the pipeline fills, times 32 bits over the period, because
