@@ -374,9 +374,11 @@ table, with the check that holds each rule.
 =================== ================================================ ==================================
 Object              Rule                                             Check
 =================== ================================================ ==================================
-standard cells      two scan flops and about 30 gates added beside   ``scripts/eco_changes.py`` against
-                    their drivers and loads, no cell of ``pfm_eco``  ``pfm_eco``
-                    resized or moved, at most 15% changed
+standard cells      two scan flops, 28 gates and buffers and one     ``scripts/eco_changes.py`` against
+                    clock delay buffer added beside their drivers    ``pfm_eco``
+                    and loads, with antenna diodes. No cell of
+                    ``pfm_eco`` resized or moved, at most 15%
+                    changed
 withdrawn cells     none                                             ``scripts/withdrawn_cells.py``
 macros, outline,    as in ``pfm_eco``                                ``scripts/frozen_geometry.py``,
 pins and ports                                                       sign-off of ``pfm_interval``
