@@ -126,7 +126,13 @@ The own checks of ``pfm_interval`` read: 32 instances added, none removed,
 resized or moved (0.09%); no withdrawn cell; die, core, 9 macros and 216
 ports as in ``pfm_eco``; the floorplan check with chain 0 at 467 flops; 17
 clock gates; all eight chains shifted by the ECO's own chain report; no
-unknown output after reset in the four-state run.
+unknown output after reset in the four-state run. ``make
+interval_checks_test`` on the same databases then showed each of these checks
+failing on its bad input (5,677 instances moved, a withdrawn buffer, a macro,
+a pin and the outline moved, a flop without scan, an open clock-gate clock, a
+chain report two flops short and the interrupt flop's data left open)::
+
+    interval_checks_test: PASS
 
 6. The first release B round's estimate
 =======================================
