@@ -39,17 +39,6 @@ proc cell_pins {inst direction {prefix ""}} {
   return $pins
 }
 
-# Endpoint and start pins of failing setup paths, read out at once, since
-# each later search frees the paths.
-proc failing_pins {end margin} {
-  set pins {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-                  -slack_max $margin] {
-    lappend pins [get_property $path $end]
-  }
-  return $pins
-}
-
 # Only a clock pin driven directly by a tree buffer qualifies, never one
 # behind a clock gate.
 proc on_buffered_clock {inst {clock CLK}} {
@@ -65,67 +54,142 @@ proc on_buffered_clock {inst {clock CLK}} {
   return 0
 }
 
-# Each register or SRAM port that captures a failing path, and whose own
-# outputs have slack, gets buf_2 stages on its clock pin beside that pin,
-# about 0.15 ns each at the slow corner and 0.07 ns at the fast one, at most
-# three. An SRAM port's outputs are its read data. The buffers and their nets
-# take different names, since a net named like an instance loses its inner
-# nodes when a SPEF is read (STA-1652, run 30g).
-proc delay_capture_clocks {label margin hold_floor} {
-  set index 0
-  foreach endpoint [failing_pins endpoint 0.0] {
-    set iterm [sta::sta_to_db_pin $endpoint]
-    if {$iterm eq "NULL" || $iterm eq ""} continue
-    set inst [$iterm getInst]
-    set prefix ""
-    set clock CLK
-    if {[[$inst getMaster] isBlock]} {
-      if {![regexp {^([AB]_)} [[$iterm getMTerm] getName] -> prefix]} continue
-      set clock ${prefix}CLK
-    }
-    if {![on_buffered_clock $inst $clock]} continue
-    set clock_pin [sta::find_pin [$inst getName]/$clock]
-    set box [[$inst findITerm $clock] getBBox]
-    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-    for {set stage 0} {$stage < 3} {incr stage} {
-      if {[pin_slack [list $endpoint] slack_max] >= $margin} break
-      set room [pin_slack [cell_pins $inst output $prefix] slack_max]
-      set hold [pin_slack [cell_pins $inst input $prefix] slack_min]
-      if {$room < 0.15 + $margin || $hold < 0.07 + $hold_floor} break
-      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $clock_pin] -location $location \
-        -buffer_name ${label}_clock_delay_buffer -net_name ${label}_clock_delay
-      incr index
-    }
-    if {$stage > 0} {
-      puts [format "%s: %s slack %.3f ns after %d clock delay stages" $label [get_full_name $endpoint] \
-        [pin_slack [list $endpoint] slack_max] $stage]
-    }
+# ---------------------------------------------------------------- moves of one round
+# Every endpoint short of the margin is read from one timing snapshot, and
+# the moves are chosen for all of them before any is made. Each register or
+# SRAM port that captures such a path, and whose own outputs have room, gets
+# buf_2 stages on its clock pin beside that pin, about 0.15 ns each at the
+# slow corner and 0.07 ns at the fast one, at most three. An SRAM port's
+# outputs are its read data. Each register that launches such a path, and
+# whose inputs have room, is clocked one buffer earlier. A register is never
+# both delayed and advanced, and a launch is dropped where a delayed register
+# feeds it or where it feeds a delayed register with hold to spare for one
+# move only. The buffers and their nets take different names, since a net
+# named like an instance loses its inner nodes when a SPEF is read (STA-1652,
+# run 30g). The launches are returned, and made after the round's last
+# resizer command.
+set ::stage_delay_slow 0.15
+set ::stage_delay_fast 0.07
+set ::advance_slow     0.15
+
+proc endpoint_port {iterm} {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} {
+    return [list "" CLK]
   }
-  puts "$label: $index clock delay buffers"
+  if {![regexp {^([AB]_)} [[$iterm getMTerm] getName] -> prefix]} {
+    return {}
+  }
+  return [list $prefix ${prefix}CLK]
 }
 
-# Each register that launches a path short of the margin on the round's
-# extraction, and whose inputs have slack, is listed at the start of the
-# round. Its clock pin later moves from its leaf net to the net above it,
-# about one buffer delay earlier. That connection is changed in the database,
-# so it is made only after the round's last resizer command, ahead of the
-# reroute.
-proc launch_candidates {label margin hold_floor} {
-  set names {}
-  foreach start [failing_pins startpoint $margin] {
-    set iterm [sta::sta_to_db_pin $start]
-    if {$iterm eq "NULL" || $iterm eq ""} continue
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] || ![on_buffered_clock $inst] || [$inst getName] in $names} continue
+proc plan_clock_moves {label margin hold_floor} {
+  sta::find_requireds
+  set captures [dict create]
+  set launches [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 8 \
+                  -unique_paths_to_endpoint -slack_max $margin] {
+    set slack [get_property $path slack]
+    set end [sta::sta_to_db_pin [get_property $path endpoint]]
+    if {$end ne "NULL" && $end ne ""} {
+      set port [endpoint_port $end]
+      if {$port ne {}} {
+        set key [list [[$end getInst] getName] {*}$port]
+        if {![dict exists $captures $key] || [dict get $captures $key] > $slack} {
+          dict set captures $key $slack
+        }
+      }
+    }
+    set start [sta::sta_to_db_pin [get_property $path startpoint]]
+    if {$start ne "NULL" && $start ne "" && ![[[$start getInst] getMaster] isBlock]} {
+      dict set launches [[$start getInst] getName] 1
+    }
+  }
+  puts "$label: [dict size $captures] capturing and [dict size $launches] launching cells short of\
+    [format %.3f $margin] ns"
+
+  set block [ord::get_db_block]
+  set delayed [dict create]
+  dict for {key slack} $captures {
+    lassign $key name prefix clock
+    set inst [$block findInst $name]
+    if {[string match *lgcp* [[$inst getMaster] getName]] || ![on_buffered_clock $inst $clock]} continue
+    set room [pin_slack [cell_pins $inst output $prefix] slack_max]
+    set hold [pin_slack [cell_pins $inst input $prefix] slack_min]
+    set stages [expr {int(ceil(($margin - $slack) / $::stage_delay_slow))}]
+    set stages [expr {min($stages, 3, int(floor(($room - $margin) / $::stage_delay_slow)),
+                          int(floor(($hold - $hold_floor) / $::stage_delay_fast)))}]
+    if {$stages > 0} {
+      dict set delayed $key $stages
+    }
+  }
+
+  set delayed_cells [dict create]
+  dict for {key stages} $delayed {
+    dict set delayed_cells [lindex $key 0] $stages
+  }
+  set early {}
+  foreach name [dict keys $launches] {
+    if {[dict exists $delayed_cells $name]} continue
+    set inst [$block findInst $name]
+    if {[string match *lgcp* [[$inst getMaster] getName]] || ![on_buffered_clock $inst]} continue
     set inputs  [pin_slack [cell_pins $inst input] slack_max]
     set outputs [pin_slack [cell_pins $inst output] slack_min]
     if {$inputs < 0.3 + $margin || $outputs < 0.15 + $hold_floor} continue
-    lappend names [$inst getName]
+    if {[conflicts_with_delays $inst $delayed_cells $margin $hold_floor]} continue
+    lappend early $name
     puts [format "%s: %s to be clocked earlier, input slack %.3f ns, output hold %.3f ns" \
-      $label [$inst getName] $inputs $outputs]
+      $label $name $inputs $outputs]
   }
-  return $names
+
+  set count 0
+  dict for {key stages} $delayed {
+    lassign $key name prefix clock
+    set inst [$block findInst $name]
+    set clock_pin [sta::find_pin $name/$clock]
+    set box [[$inst findITerm $clock] getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $clock_pin] -location $location \
+        -buffer_name ${label}_clock_delay_buffer -net_name ${label}_clock_delay
+      incr count
+    }
+    puts [format "%s: %s%s clocked %d stages later, worst slack %.3f ns" $label $name \
+      [expr {$prefix eq "" ? "" : " port $prefix"}] $stages [dict get $captures $key]]
+  }
+  puts "$label: $count clock delay buffers, [llength $early] registers to be clocked earlier"
+  return $early
+}
+
+# A launch is dropped where a delayed cell starts a setup path into it that
+# both moves together would take below the margin, or ends a hold path from
+# it that both moves together would take below the hold floor.
+proc conflicts_with_delays {inst delayed_cells margin hold_floor} {
+  set inputs [cell_pins $inst input]
+  foreach path [find_timing_paths -path_delay max -to $inputs -group_path_count 1000 -endpoint_path_count 20 \
+                  -unique_paths_to_endpoint -slack_max [expr {$margin + $::advance_slow + 3 * $::stage_delay_slow}]] {
+    set start [sta::sta_to_db_pin [get_property $path startpoint]]
+    if {$start eq "NULL" || $start eq ""} continue
+    set name [[$start getInst] getName]
+    if {![dict exists $delayed_cells $name]} continue
+    set loss [expr {$::advance_slow + [dict get $delayed_cells $name] * $::stage_delay_slow}]
+    if {[get_property $path slack] - $loss < $margin} {
+      return 1
+    }
+  }
+  foreach path [find_timing_paths -path_delay min -from [get_pins [$inst getName]/CLK] -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max [expr {$hold_floor + 0.15 + 3 * $::stage_delay_fast}]] {
+    set end [sta::sta_to_db_pin [get_property $path endpoint]]
+    if {$end eq "NULL" || $end eq ""} continue
+    set name [[$end getInst] getName]
+    if {![dict exists $delayed_cells $name]} continue
+    set loss [expr {0.15 + [dict get $delayed_cells $name] * $::stage_delay_fast}]
+    if {[get_property $path slack] - $loss < $hold_floor} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc advance_launch_clocks {label names} {

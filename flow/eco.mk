@@ -20,8 +20,7 @@ ECO_SCRATCH     := $(ECO_DIR)/scratch
 TRIAL_RPT       := $(ECO_DIR)/reports/trial_func.rpt $(ECO_DIR)/reports/trial_shift.rpt
 ECO_ROUND_DB    := $(ECO_DIR)/release_b.odb
 ECO_ANTENNA_DB  := $(ECO_DIR)/eco_antennas.odb
-ECO_REPAIR_DB   := $(ECO_DIR)/eco_repair.odb
-ECO_REPAIR2_DB  := $(ECO_DIR)/eco_repair_2.odb
+ECO_ROUNDS_DB   := $(ECO_DIR)/eco_rounds.odb
 ECO_FINAL_DB    := $(ECO_DIR)/final.odb
 ECO_GDS         := $(ECO_DIR)/final.gds
 ECO_VIEWS_DIR   := $(ECO_DIR)/views
@@ -32,7 +31,12 @@ RELB_ENV = CELL_LIB=$(RELB_CELL_LIB) FAST_CELL_LIB=$(RELB_FAST_LIB) LAYER_RC=$(R
            RCX=$(RELB_RCX) REPORT_DIR=$(ECO_DIR)/reports SCRATCH_DIR=$(ECO_SCRATCH) CLOCK_SKEW=1
 ECO_FLOW = $(SDC) flow/common.tcl flow/corners.tcl flow/route_layers.tcl flow/route_checks.tcl \
            flow/route_detail.tcl flow/extract.tcl flow/eco_steps.tcl flow/slew_target.tcl \
-           flow/clock_skew.tcl
+           flow/clock_skew.tcl flow/eco_margins.tcl
+ECO_ROUND_FLOW = $(ECO_FLOW) flow/eco_round.tcl flow/eco_rounds.py
+
+# Rounds repeat until the exit margins of flow/eco_margins.tcl hold on the
+# extraction after a round's reroute, at most this many.
+ECO_ROUND_BOUND := 6
 
 .PHONY: release_b eco_trial eco eco_gds eco_views eco_checks
 
@@ -46,9 +50,8 @@ INPUTS_release_b      = scripts/release_b.py $(LAYER_RC)
 INPUTS_eco_trial      = $(FINAL_DB) $(RELB_MANIFEST) flow/eco_trial.tcl constraints/func.sdc constraints/shift.sdc
 INPUTS_eco_release_b  = $(FINAL_DB) $(TRIAL_RPT) $(ECO_FLOW) flow/eco_release_b.tcl
 INPUTS_eco_antennas_b = $(ECO_ROUND_DB) $(ECO_FLOW) flow/eco_antennas.tcl
-INPUTS_eco_repair_b   = $(ECO_ANTENNA_DB) $(ECO_FLOW) flow/eco_repair.tcl
-INPUTS_eco_repair2_b  = $(ECO_REPAIR_DB) $(ECO_FLOW) flow/eco_repair.tcl
-INPUTS_eco_finish     = $(ECO_REPAIR2_DB) flow/common.tcl flow/finish.tcl
+INPUTS_eco_rounds_b   = $(ECO_ANTENNA_DB) $(ECO_ROUND_FLOW)
+INPUTS_eco_finish     = $(ECO_ROUNDS_DB) flow/common.tcl flow/finish.tcl
 INPUTS_eco_gds        = $(ECO_FINAL_DB) flow/gds.py
 INPUTS_eco_views      = $(ECO_FINAL_DB) $(RELB_MANIFEST) constraints/func.sdc flow/views.tcl
 
@@ -78,17 +81,15 @@ $(ECO_ANTENNA_DB): $(BUILD)/eco_antennas_b.sha
 	IN_DB=$(ECO_ROUND_DB) OUT_DB=$@ $(RELB_ENV) \
 	  $(call run,$(OPENROAD) -no_init -exit flow/eco_antennas.tcl,$(ECO_DIR)/logs/eco_antennas.log)
 
-$(ECO_REPAIR_DB): $(BUILD)/eco_repair_b.sha
-	IN_DB=$(ECO_ANTENNA_DB) OUT_DB=$@ $(RELB_ENV) \
-	  $(call run,$(OPENROAD) -no_init -exit flow/eco_repair.tcl,$(ECO_DIR)/logs/eco_repair.log)
-
-# A third round repairs what the second one's new routes left.
-$(ECO_REPAIR2_DB): $(BUILD)/eco_repair2_b.sha
-	IN_DB=$(ECO_REPAIR_DB) OUT_DB=$@ ROUND=eco_repair_2 ROUND_SPEF=eco_repair_after $(RELB_ENV) \
-	  $(call run,$(OPENROAD) -no_init -exit flow/eco_repair.tcl,$(ECO_DIR)/logs/eco_repair_2.log)
+# Repair rounds on the extraction after each reroute, until the margins hold.
+$(ECO_ROUNDS_DB): $(BUILD)/eco_rounds_b.sha
+	$(RELB_ENV) $(call run,$(PYTHON) flow/eco_rounds.py --openroad $(OPENROAD) --name eco_round \
+	  --in-db $(ECO_ANTENNA_DB) --in-spef after --out-db $@ --out-spef eco_rounds_after \
+	  --logs $(ECO_DIR)/logs --bound $(ECO_ROUND_BOUND),$(ECO_DIR)/logs/eco_rounds.log)
+	@cat $(ECO_DIR)/logs/eco_rounds.log
 
 $(ECO_FINAL_DB): $(BUILD)/eco_finish.sha
-	IN_DB=$(ECO_REPAIR2_DB) OUT_DB=$@ OUT_DEF=$(ECO_DIR)/final.def OUT_NETLIST=$(ECO_DIR)/final.v \
+	IN_DB=$(ECO_ROUNDS_DB) OUT_DB=$@ OUT_DEF=$(ECO_DIR)/final.def OUT_NETLIST=$(ECO_DIR)/final.v \
 	  $(RELB_ENV) $(call run,$(OPENROAD) -no_init -exit flow/finish.tcl,$(ECO_DIR)/logs/finish.log)
 
 $(ECO_GDS): $(BUILD)/eco_gds.sha

@@ -8,6 +8,7 @@ source $::env(FLOW_DIR)/route_checks.tcl
 source $::env(FLOW_DIR)/route_detail.tcl
 source $::env(FLOW_DIR)/eco_steps.tcl
 source $::env(FLOW_DIR)/clock_skew.tcl
+source $::env(FLOW_DIR)/eco_margins.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -24,8 +25,8 @@ set report_dir $::env(REPORT_DIR)
 remove_fillers
 read_spef -corner slow $::env(SCRATCH_DIR)/trial_slow.spef
 read_spef -corner fast $::env(SCRATCH_DIR)/trial_fast.spef
+sta::find_requireds
 report_slack eco_release_b before
-set early [launch_candidates eco_release_b 0.05 0.06]
 
 set before [cell_signatures]
 set masters [dict create]
@@ -71,9 +72,10 @@ read_spef -corner fast $::env(SCRATCH_DIR)/trial_fast.spef
 legalize_changed $masters
 
 global_route -start_incremental
-delay_capture_clocks eco_release_b 0.05 0.06
+set early [plan_clock_moves eco_release_b $::repair_setup_margin $::repair_hold_margin]
+sta::find_requireds
 report_slack eco_release_b delayed
-repair_routed
+repair_to_margins
 
 # The resizer leaves the SRAMs' 64 fF output limit to the flow, and release B
 # raises every such load. An output over 58 fF on the slow extraction gets a
