@@ -1005,33 +1005,72 @@ same build in the stages of the following table.
 =================== ================================================================
 Stage               Work
 =================== ================================================================
-eco_release_b       fill removed, withdrawn cells swapped, clock delay at capturing
-                    registers, repair on the trial's extraction, SRAM outputs over
-                    58 fF buffered, clock advance at launching registers, changed
-                    nets rerouted
+eco_release_b       fill removed, withdrawn cells swapped, clock moves planned, clock
+                    delay at capturing registers, repair on the trial's extraction,
+                    SRAM outputs over 58 fF buffered, clock advance at launching
+                    registers, changed nets rerouted
 eco_antennas        antenna repair, then extraction on the release B rules
-eco_repair          clock delay, repair on that extraction, slow SRAM inputs
-                    buffered, clock advance, changed nets rerouted, extraction
-eco_repair_2        the same on eco_repair's extraction, run only for a miss
+eco_rounds          repair rounds ``eco_round_1``, ``eco_round_2`` and so on, each on
+                    the extraction that the one before it left, until the exit
+                    margins hold, at most six
 finish, eco_gds     fill, final database, netlist and GDS
 =================== ================================================================
+
+A round reads the extraction of the stage before it, after a full pass of
+required times. If setup at the slow corner and hold at the fast one both
+keep the exit margin of 0.04 ns and no slew or capacitance limit is missed,
+the round passes its input on and the rounds end. Otherwise it plans its
+clock moves, repairs slew and capacitance with a 10% margin, setup to
+0.08 ns and hold to 0.07 ns, buffers slow SRAM inputs, reroutes the nets
+that it changed, repairs antennas and extracts again, and its reading on
+that extraction decides whether another round follows. A round that lowers
+neither the deficit against the exit margins by 2 ps nor the count of slew
+and capacitance misses ends the rounds, and the rounds keep the database
+whose extraction read best. The ECO therefore ends on the extraction after a
+reroute, never after a fixed count of rounds.
+
+The exit margin covers the movement between two extractions of nearly the
+same layout. ``scripts/endpoint_slacks.tcl`` writes every endpoint's setup
+slack at the slow corner and hold slack at the fast one for a database and
+its extraction. Between the release B ECO's last extraction of run 33 and
+the interval ECO's first, which rerouted only the nets of the interval
+change and their neighbours, setup moved by up to 0.03 ns at UPDATE loop
+endpoints that the change did not touch. Repair aims 0.04 ns of setup and
+0.03 ns of hold above the exit margins, because a round's own reroute takes
+about that much from the nets that it changed (run 34a's first round
+repaired to 0.08 ns on global-route estimates and read 0.029 ns once
+extracted). The bound of six rounds is three times the count that run 34a
+needed from the weakest trial seen (-0.294 ns).
+
+The rounds time the functional mode with the scan enables left free, so
+the scan paths that the shift mode times are timed with the functional
+ones, and hold does not depend on the period. In run 33 the shift mode's
+hold at the fast corner equalled the functional mode's (+0.049 ns at
+``pfm_eco``), and the typical corner kept +2.688 ns of setup and +0.107 ns
+of hold, so the slow setup and the fast hold decide the exit.
 
 Most of release B's misses end at a register whose own outputs have time to
 spare: over 4 ns after the register-read and event registers, and 0.2 to
 3.6 ns after the UPDATE loop's pointer and forwarding registers, in the trial
 of run 27a. Repair alone stalled on them at -0.190 ns. Each round therefore
-clocks such a register later first, by ``buf_2`` stages on its clock pin of
-about 0.15 ns each at the slow corner and 0.07 ns at the fast one, at most
-three, while its outputs keep 0.05 ns of setup slack and its inputs 0.06 ns
-of hold slack. An SRAM port is treated alike, with its read data as its
-outputs. A READ flop that launches a failing path, and whose input has at
-least 0.35 ns of setup slack and whose outputs have 0.21 ns of hold slack,
-moves from its leaf clock net to the net above, one buffer earlier. That
-move is made in the database after the round's last resizer command, since
-the resizer stopped (RSZ-0074) on a net whose global route no longer reached
-its pins when the move came first (run 30b). Only the release B stages move
-clocks (``CLOCK_SKEW``), and the frozen design's own repair round keeps its
-behaviour.
+moves clocks before it repairs, chosen together for every endpoint below the
+repair margin from one timing snapshot. A register or SRAM port that
+captures such a path, and whose own outputs have room, is clocked later by
+``buf_2`` stages on its clock pin of about 0.15 ns each at the slow corner
+and 0.07 ns at the fast one, as many as its worst endpoint needs and at most
+three, while its outputs keep the setup margin and its inputs the hold
+margin. An SRAM port is treated alike, with its read data as its outputs. A
+register that launches such a path, whose inputs have at least 0.3 ns more
+than the margin and whose outputs have 0.15 ns of hold more than the hold
+margin, moves from its leaf clock net to the net above, one buffer earlier.
+A register is never both delayed and advanced, and an advance is dropped
+where a delayed register starts a setup path into it, or ends a hold path
+from it, that the two moves together would take below the margin. The
+advance is made in the database after the round's last resizer command,
+since the resizer stopped (RSZ-0074) on a net whose global route no longer
+reached its pins when the move came first (run 30b). Only the release B and
+interval stages move clocks, and the frozen design's own repair round keeps
+its behaviour.
 
 ``make eco_checks`` runs the ECO's own checks on the frozen and ECO databases
 of one build: ``scripts/eco_changes.py`` (at most 15% of the frozen
@@ -1178,8 +1217,8 @@ outputs go to the port side with over 7 ns to spare.
 -----------
 
 ``make interval_eco`` runs the ECO on the same build in the stages of the
-following table, which follow the release B ECO's. Clock moves are left out:
-the change adds no path that needs one beyond the read data delay above.
+following table, which follow the release B ECO's, with its rounds and
+their exit rule (section 11).
 
 =================== ================================================================
 Stage               Work
@@ -1187,9 +1226,8 @@ Stage               Work
 interval_change     fill removed, cells added and placed, changed nets routed
                     globally and timed, read data clock delay, detailed route
 interval_antennas   antenna repair, then extraction on the release B rules
-interval_repair     repair on that extraction, run only for a miss, reroute,
-                    extraction
-interval_repair_2   the same on interval_repair's extraction
+interval_rounds     repair rounds ``interval_round_1`` and so on, until the exit
+                    margins hold on the extraction after a reroute, at most six
 finish, gds         fill, final database, netlist, chain report and GDS
 =================== ================================================================
 
