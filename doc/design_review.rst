@@ -12,8 +12,11 @@ the hazards of the design itself. Each finding below is stated with the case
 that fails, and the fix now stands in the Tulcea-PFM Specification and Plan
 or the Tulcea-PFM Interface Specification. Rows 1 to 11 come from the first
 review, rows S1 to S3 from a second review of the revised plan, rows C1
-to C5 from the review of the closure and ECO plan, and rows I1 to I7 from the
-review of release 1.1, the interval interrupt by functional ECO (section 13). Section
+to C5 from the review of the closure and ECO plan, rows I1 to I7 from the
+review of release 1.1, the interval interrupt by functional ECO (section 13),
+and rows P1 to P6 from the review of release 1.2, the power recovery by ECO
+(section 14). The release 1.2 review read delay figures from the kit's
+Liberty tables and made no timing or power run. Section
 numbers refer to the Specification and Plan unless another document is
 named.
 
@@ -354,3 +357,75 @@ The findings are listed in the following table.
      - Scan shift on the ``pfm_interval`` database in run 32b (chain 0 of 467
        flops) and run 33, and ``tests/interval_checks_test.sh``, in which a
        chain report two flops short fails.
+   * - P1
+     - Downsizing moves the insertion delay, so the views are no drop-in
+     - A 40 fF leaf downsized from ``buf_16`` to ``buf_4`` goes from 0.095 to
+       0.158 ns at the slow corner, and two such stages add about 0.1 ns at
+       slow and 0.04 ns at fast. The port budgets count from the block's own
+       mean arrival, so sign-off cannot see it, while a chip balanced to
+       ``pfm_interval``'s arcs sees ``pd_*`` 0.1 ns later and ``dm_*`` short
+       of hold by 0.04 ns at fast.
+     - serious
+     - The trunk is sized so that each clock's mean insertion delay stays
+       within 0.02 ns of ``pfm_interval``'s at slow and fast, and the chip
+       keeps its balancing (section 14.2).
+     - ``scripts/clock_tree_report.tcl`` in make signoff, failing outside
+       0.02 ns, and the integration notes' insertion delay table of both
+       levels. The script was seen failing on a copy of ``pfm_interval`` with
+       one trunk buffer resized (run 36); it has not yet run on a
+       ``pfm_power`` database.
+   * - P2
+     - Setup at the slow corner is not guarded
+     - An UPDATE loop path from an 8-sink leaf (60 fF) to a 2-sink leaf
+       (10 fF), both downsized to ``buf_4``: the launch leaf goes from 0.102
+       to 0.184 ns at slow and the capture leaf from 0.086 to 0.121 ns, and
+       the launch slew from 45 to 117 ps adds 38 ps of clock-to-output. The
+       path loses 0.08 ns against +0.043 ns.
+     - serious
+     - A resize is kept only with at least 0.05 ns of setup at slow through
+       every register below it on the extraction after the reroute, and with
+       the clock-pin slew under a slow-corner cap of 200 ps (section 14.3).
+     - The ECO's round records, with setup before and after each round on the
+       extraction. Not yet run.
+   * - P3
+     - Release B's clock relations drift while its moves stay
+     - Each macro clock buffer taps the tree about two stages above the
+       leaves. Downsizing those stages delays the registers by about 0.1 ns
+       but not the macros, and register-to-SRAM setup loses 0.1 ns. Each of
+       release B's delay chains starts with a ``buf_2`` on its leaf, and leaf
+       slew from 45 to 117 ps slows it from 0.111 to 0.149 ns.
+     - serious
+     - Each macro port's lead and each release B move's offset stay within
+       0.02 ns of ``pfm_interval``'s at slow and fast, and the stages that
+       set them are left as they are (section 14.2).
+     - ``scripts/clock_tree_report.tcl`` in make signoff. It found every one
+       of release B's 35 chains and 5 advanced registers when run on
+       ``pfm_eco`` against ``pfm`` (run 36); not yet run on ``pfm_power``.
+   * - P4
+     - Typical slew sized to the limit, then rerouted
+     - The smallest size that meets 150 ps leaves pins just under it. Typical
+       output slew rises 0.94 ps/fF for ``buf_4`` and 1.91 ps/fF for
+       ``buf_2``, so 10 fF of new wire adds 9 to 19 ps, and sign-off fails any
+       register clock pin over 150 ps after its own extraction.
+     - serious
+     - Sized to 130 ps at typical, and the ECO's sessions load the typical
+       corner and check it after every reroute (section 14.3).
+     - The clock slew check of sign-off on ``pfm_power`` and the ECO's
+       typical-corner reading after each reroute. Not yet run.
+   * - P5
+     - Removing buffers that no path needs breaks the SRAM pin limits
+     - Some buffers serve the SRAM limits that the resizer does not repair
+       (64 fF at an output, 0.6 ns at an input). A timing-only rule removes
+       one where its path has slack, and the output goes back near 64 fF.
+     - minor
+     - Buffers at macro pins, hold buffers and SRAM-limit buffers stay
+       (section 14.2).
+     - The capacitance and slew checks of sign-off on ``pfm_power``. Not yet
+       run.
+   * - P6
+     - The goal's comment and figure disagree
+     - 10% below 75.5 mW is 67.95 mW, not 68.0 mW.
+     - minor
+     - The goal is at most 67.9 mW.
+     - Sign-off's goal on ``power_mw`` in the locked limits of
+       ``pfm_power``.

@@ -1246,3 +1246,118 @@ pin order and outline. The ECO's own targets are checked by scripts that
 build: at most 15% of the ``pfm_eco`` instances changed, no withdrawn cell,
 no macro, pin or outline moved, and the floorplan, clock-gate, scan shift and
 four-state checks on the new database.
+
+14. Release 1.2: power recovery by ECO
+======================================
+
+Release 1.2 lowers the power of revision 1.1 and changes nothing that the
+chip sees: not the function, the limits, the outline, the macros, the pins,
+the clock insertion delays or the port timing. It is an ECO on the routed
+database of level ``pfm_interval``, on release B's views, signed off as level
+``pfm_power`` with the same limits and a goal of at most 67.9 mW on the
+workload at the typical corner (10% below 75.5 mW, rounded down). A chip
+takes the views of ``pfm_power`` in place of those of ``pfm_interval`` and
+keeps its own clock balancing. The frozen flow, the release B ECO and the
+interval ECO stay as release 1.1.1 leaves them.
+
+14.1 Where the power goes
+-------------------------
+
+Sign-off measures the power on the whole workload run in mode ``func`` at the
+corner ``typ_1p20V_25C``. The following table gives run 33's
+``pfm_interval`` by cell class, as ``scripts/power_breakdown.py`` sorts
+sign-off's per-instance figures (run 36).
+
+============================== ======= ========
+Class                          Cells   mW
+============================== ======= ========
+SRAM macros                    9       30.62
+Clock buffers and inverters    1,327   22.28
+Flops                          3,327   15.31
+Signal buffers and inverters   9,077   5.25
+Combinational logic            18,685  1.81
+Hold and delay cells           596     0.21
+Clock gates                    17      0.03
+Total                                  75.51
+============================== ======= ========
+
+The macros are read and written every cycle by the function and stay as
+they are, and the flops' power is their own clock pins'. The clock tree is
+the part that the ECO can change: its 473 leaf buffers take 11.11 mW and its
+433 trunk buffers 8.95 mW, all of them ``buf_16``. The frozen flow's clock
+tree stage named ``buf_16`` as the root buffer, named no leaf buffer, so that
+the tool fell back to ``buf_16`` for the leaves, and characterized every
+repeater with the list's strongest buffer, one every 100 um (run 36, section
+6). A register's clock therefore runs through 13 or 14 ``buf_16`` stages,
+most of them repeaters driving one or two ``buf_16`` inputs, and each leaf
+drives about 35 fF at 37 ps of slew at the slow corner. The frozen flow keeps
+these settings, since the released levels are built by it.
+
+14.2 Measures
+-------------
+
+- The tree is resized as a whole. Leaves and the stages above them are
+  downsized, and the delay that this adds is given back in the trunk, where
+  a ``buf_16`` repeater that drives one ``buf_16`` input on a short wire costs
+  both delay and power. Each clock's mean insertion delay at the registers
+  must stay within 0.02 ns of ``pfm_interval``'s at the slow and the fast
+  corner, since the port budgets count from the block's own mean arrival and
+  sign-off cannot see a shift that the chip's balancing would (finding P1).
+- Release B's clock relations stay: each macro clock port's lead over the
+  registers, each delay chain's offset and each advanced register's offset
+  stay within 0.02 ns of ``pfm_interval``'s at the slow and the fast corner
+  (P3). The leaves that feed a delay chain or an advanced register, and the
+  stages between each macro tap and the trunk, are left as they are.
+- Signal cells with setup slack above the margin at the slow corner and hold
+  slack at the fast corner are downsized, largest power first. Buffers at a
+  macro pin, hold buffers and the buffers that serve the SRAMs' pin limits
+  (64 fF at an output, 0.6 ns of slew at an input) stay (P5). Other buffers
+  that no path needs may go.
+- Each cell is resized in place with incremental legalization, and only the
+  changed nets are routed again. Repair rounds with the exit rule of section
+  11 follow, each judged on the extraction after its reroute. The logic does
+  not change, and the ECO netlist must be equivalent to the patched copy's
+  synthesis.
+
+14.3 Acceptance of a resize
+---------------------------
+
+A resize is kept only if the following hold on the extraction after the
+reroute, and is undone otherwise.
+
+- Setup at the slow corner keeps at least 0.05 ns through every register
+  below the resized cell (P2).
+- Hold at the fast corner and in the shift mode stays non-negative with the
+  repair rounds' margin.
+- The register clock-pin slew is at most 130 ps at the typical corner, which
+  leaves 20 ps of sign-off's 150 ps for the reroute (P4), and at most 200 ps
+  at the slow corner. The slow cap is the typical bound times 1.54, the ratio
+  of the leaves' mean slews at the slow and the typical corner in run 36.
+
+The ECO's sessions therefore load the typical corner beside the slow and the
+fast ones, and check it again after every reroute.
+
+14.4 Stages and sign-off
+------------------------
+
+The ECO reads ``build/pfm/interval/final.odb`` and runs in stages under make,
+as the release B and interval ECOs do: the clock tree resize, the signal
+resize, antennas, repair rounds with the exit rule of section 11, fill,
+stream-out and the ECO's own chain report. The new stages name a report
+file on every ``global_route -start_incremental``, since the router
+otherwise writes its congestion markers to a stale name (run 34, section 6).
+``make power_views`` writes the hand-off views of ``pfm_power`` with the
+release B script beside them.
+
+``signoff/pfm_power.toml`` includes the locked limits, times every corner
+with release B's cell Liberty and extraction rules, reads the patched copy's
+``design.json``, takes the patched copy's synthesis as the reference for
+equivalence, and has a ``[frozen]`` table from the ``pfm_interval`` database
+that keeps ports, pins, pin order and outline. The own targets are run by
+``make signoff``: at most 15% of the ``pfm_interval`` instances changed, no
+withdrawn cell, no macro, pin or outline moved, the floorplan, clock-gate,
+scan shift and four-state checks on the new database, and
+``scripts/clock_tree_report.tcl``, which reports each clock's mean insertion
+delay and skew at every corner and mode, each macro port's lead and each
+release B move's offset before and after, and fails where one moves by more
+than 0.02 ns at the slow or the fast corner.
