@@ -142,7 +142,8 @@ congestion_map: $(PLACED_RPT)
 
 # CI stops at global placement, and times the ECO level's constraints there
 # on release B. The interval level's patched copy is built, its bench run
-# and its synthesis timed early on release B. Every step runs even after one
+# and its synthesis timed early on release B, and the power level, which
+# keeps revision 1.1's logic, is checked alike on the same copy. Every step runs even after one
 # fails, and a missing sign-off configuration fails rather than being
 # skipped.
 ci:
@@ -164,6 +165,11 @@ ci:
 	$(MAKE) --no-print-directory interval_synth || failed="$$failed interval_synth"; \
 	$(SIGNOFF) run signoff/$(DESIGN)_interval.toml -D build=$(BUILD) --early $(INTERVAL_SYNTH_V) \
 	  || failed="$$failed interval_early"; \
+	$(SIGNOFF) validate signoff/$(DESIGN)_power.toml || failed="$$failed power_configuration"; \
+	$(SIGNOFF) run signoff/$(DESIGN)_power.toml -D build=$(BUILD) --only lock,design,bench \
+	  || failed="$$failed power_function"; \
+	$(SIGNOFF) run signoff/$(DESIGN)_power.toml -D build=$(BUILD) --early $(INTERVAL_SYNTH_V) \
+	  || failed="$$failed power_early"; \
 	if [ -n "$$failed" ]; then echo "ci: FAIL in$$failed"; exit 1; fi; \
 	echo "ci: PASS"
 
