@@ -82,7 +82,8 @@ passes the rounds keeps positive slack through the next level's reroute.
 4. Run 34a: the new rounds on run 27a's database
 ================================================
 
-Run 34a ran the release B stages of commit a37ef4b on run 27a's frozen
+Run 34a ran the release B stages of commit a37ef4b, from the working tree
+before the commit and with the same code, on run 27a's frozen
 database in a scratch folder at 7 threads. The first round planned its clock
 moves for 51 capturing and 18 launching cells below 0.08 ns, added 53 clock
 delay buffers and moved 12 launching registers one stage earlier. The
@@ -111,6 +112,44 @@ sign-off timing run on the result (``signoff run signoff/pfm_eco.toml
 --only timing`` on a scratch build folder) read +0.0645 ns of setup and
 +0.0536 ns of hold, against +0.001 ns of setup for release 1.0's rounds on the
 same database (run 30h).
+
+5. Run 34b: a clean build of the weaker kind
+============================================
+
+Run 34b is a clean clone at 7 threads: ``make gds`` built the frozen design
+at commit cdd8438, and ``make -j3 -k signoff`` then built both ECOs and
+judged the three levels at commit a37ef4b, in the same folder. No input of a
+frozen stage differs between the two commits, so make rebuilt none of them.
+Its first timing ECO stage fell into run 27a's outcome (``Found 7 endpoints
+with setup violations``), and its frozen level signed off at +0.010 ns, so
+it is the weaker kind that release 1.1's rounds closed by 1 ps in run 30h.
+Its release B stages repeated run 34a, and the interval ECO then needed a
+round of its own, because the change and its antennas left hold at
++0.005 ns, which release 1.1's rounds would have passed on unrepaired. The
+following table gives each extraction's reading.
+
+==========================  ===========  ==========  ==========================================
+Step                        Setup (ns)   Hold (ns)   Work
+==========================  ===========  ==========  ==========================================
+frozen, sign-off            +0.010       +0.043      first timing ECO round found 7 endpoints
+release B trial             -0.294       +0.039      42 failing endpoints
+first round, antennas       -0.084       +0.051      53 delay buffers, 12 advances
+eco_round_1                 +0.029       +0.048      6 delay buffers, 2 advances
+eco_round_2                 +0.072       +0.071      margins met
+``pfm_eco``, sign-off       +0.072       +0.054      215 of 35,337 instances changed (0.61%)
+interval change, antennas   +0.009       +0.005      the change of section 13 of the plan
+interval_round_1            +0.065       +0.050      4 delay buffers, 1 advance, 28 cells added,
+                                                     margins met
+``pfm_interval``, sign-off  +0.065       +0.062      63 of 35,485 ``pfm_eco`` instances
+                                                     changed (0.18%)
+==========================  ===========  ==========  ==========================================
+
+``make signoff`` gave SIGNOFF PASS at ``pfm`` (30 checks), ``pfm_eco`` (31)
+and ``pfm_interval`` (31), and every own check passed at the three levels
+(floorplan, clock gates, scan shift, four-state, and the ECOs' changed
+share, withdrawn cells and frozen geometry). Power at the typical corner
+was 74.7, 75.5 and 75.5 mW. The ECO stages and sign-off took 84 minutes
+after the frozen design.
 
 6. Repeatability of the frozen stages
 =====================================
@@ -173,3 +212,39 @@ rounds call ``refresh_diode_routes`` too, so they can write such a file, as
 run 34a's second round did in the folder that it ran in. Their report files
 are named in release 1.2's new stages. Until then, the frozen database of
 record is the one that each whole sign-off run names.
+
+7. Port constraints in the ECO sessions
+=======================================
+
+The hold miss that run 34b's interval change left (+0.005 ns) was at the
+input flops of ``dm_*``, which had +0.185 ns on the release B ECO's last
+extraction, and no cell on those paths had changed::
+
+    u_ingress.in_word[15]$_DFF_PN0_/D   hold +0.1847 ns (pfm_eco)   +0.0054 ns (interval change)
+    u_ingress.in_word[16]$_DFF_PN0_/D   hold +0.1921 ns             +0.0129 ns
+
+The port budgets of the constraints are set against a reference register
+that ``at_mean_arrival`` chooses as the one nearest the mean clock arrival
+at every corner. The ECO sessions read the constraints right after the
+database, before the extraction, so the choice is made on clock arrivals
+without parasitics and moves with small changes of the tree. Timed alone,
+the two databases gave the following reference registers for ``clk``.
+
+==========================================  ==========================  ==============================
+Database                                    Before the extraction       After the extraction
+==========================================  ==========================  ==============================
+``pfm_eco``, last round's extraction        ``pd_data[2]``              ``u_hunt.update_state[3]``
+interval change and antennas                ``read_phase[4]``           ``u_hunt.update_state[3]``
+==========================================  ==========================  ==============================
+
+Sign-off measures the mean on the extracted layout, so its port budgets
+match the second column, and the rounds' port readings can differ from it
+by the two reference registers' distance from the mean: here 0.18 ns at the
+input flops. The round repaired the reading with hold buffers, which sign-off
+did not need, and a real port miss could just as well be hidden from the
+rounds. It did not cost a sign-off miss in runs 34a, 34b or 35. The fix, for
+the next release of the ECO stages, is to read the constraints again after
+each extraction is read, so that the reference is chosen on the same
+parasitics as sign-off's. The frozen stages read the constraints in the
+same order and would take the same fix in a later release of the frozen
+design. Release 1.1.1 keeps its stages as they ran in its release build.
