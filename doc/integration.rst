@@ -29,8 +29,9 @@ Interface Specification.
 The frozen views are written by ``make views`` into ``build/pfm/views/``, the
 release B ECO's by ``make eco_views`` into ``build/pfm/eco/views/``, and the
 interval ECO's by ``make interval_views`` into ``build/pfm/interval/views/``,
-all under the same file names. The three sets were built by the ``make
-signoff`` of run 33, which signed off the three levels. The views of the first
+all under the same file names. The three sets of release 1.1.1 were built by
+the ``make signoff`` of run 35, which signed off the three levels from one
+clean checkout. The views of the first
 two levels are given in the following table. Those of ``pfm_interval`` are
 made alike to those of ``pfm_eco`` from the interval ECO's layout, with the
 release B script beside them.
@@ -152,7 +153,7 @@ The block's share of the static IR drop budget is 3% of the supply on each
 rail (36 mV at 1.2 V), measured from its TopMetal1 pins at the workload's
 power. The drop of the chip's distribution down to those pins adds to it, so
 the chip must hold its own distribution to the chip's total budget less the
-block's 3%. The sign-off of run 33 measured 0.67 mV (0.06%) at ``pfm``, 0.68
+block's 3%. The sign-off of run 35 measured 0.67 mV (0.06%) at ``pfm``, 0.68
 mV at ``pfm_eco`` and 0.68 mV at ``pfm_interval`` on the worse rail, with the
 grid fed over its TopMetal1 pins and the power of the workload run at the
 typical corner, 74.7, 75.5 and 75.5 mW.
@@ -184,10 +185,10 @@ pin, ``min_clock_tree_path`` and ``max_clock_tree_path``, with a rise and a
 fall value each. The arcs start at the block's clock pin, and the source
 latency outside the block is left to the chip. The views are written without
 the SDC's driving cell, so the chip's own driver is the only one counted into
-the clock pin. The values in the views of run 33 are given in the following
-table for the three levels, with the input capacitance of the pin and, for
-comparison, the mean arrival at the block's registers that the sign-off of
-run 33 measured.
+the clock pin. The values in the views of run 35 (release 1.1.1) are given
+in the following table for the three levels, with the input capacitance of
+the pin and, for comparison, the mean arrival at the block's registers that
+the sign-off of run 35 measured.
 
 ================ =========== ======= ================= ================= ============ =========
 Level            Clock       Corner  Min, rise / fall  Max, rise / fall  Mean at      Pin (pF)
@@ -200,18 +201,18 @@ Level            Clock       Corner  Min, rise / fall  Max, rise / fall  Mean at
 ``pfm``          ``reg_clk`` slow    0.674 / 0.655     0.775 / 0.777     1.033        0.0851
 ``pfm``          ``reg_clk`` typical 0.435 / 0.423     0.508 / 0.507     0.652        0.0822
 ``pfm``          ``reg_clk`` fast    0.298 / 0.288     0.352 / 0.348     0.431        0.0799
-``pfm_eco``      ``clk``     slow    1.673 / 1.675     2.454 / 2.530     2.614        0.2162
-``pfm_eco``      ``clk``     typical 1.112 / 1.125     1.681 / 1.749     1.655        0.1992
-``pfm_eco``      ``clk``     fast    0.785 / 0.790     1.238 / 1.271     1.119        0.1829
-``pfm_eco``      ``reg_clk`` slow    0.680 / 0.660     0.783 / 0.782     1.056        0.0904
-``pfm_eco``      ``reg_clk`` typical 0.438 / 0.426     0.513 / 0.509     0.665        0.0869
-``pfm_eco``      ``reg_clk`` fast    0.300 / 0.290     0.354 / 0.350     0.438        0.0840
-``pfm_interval`` ``clk``     slow    1.673 / 1.676     2.455 / 2.531     2.614        0.2162
-``pfm_interval`` ``clk``     typical 1.112 / 1.125     1.682 / 1.750     1.655        0.1992
-``pfm_interval`` ``clk``     fast    0.786 / 0.790     1.238 / 1.272     1.119        0.1828
-``pfm_interval`` ``reg_clk`` slow    0.683 / 0.663     0.782 / 0.782     1.057        0.0906
-``pfm_interval`` ``reg_clk`` typical 0.441 / 0.428     0.512 / 0.510     0.666        0.0870
-``pfm_interval`` ``reg_clk`` fast    0.302 / 0.292     0.354 / 0.350     0.438        0.0842
+``pfm_eco``      ``clk``     slow    1.676 / 1.678     2.454 / 2.530     2.606        0.2136
+``pfm_eco``      ``clk``     typical 1.114 / 1.127     1.681 / 1.749     1.650        0.1969
+``pfm_eco``      ``clk``     fast    0.787 / 0.792     1.237 / 1.271     1.116        0.1808
+``pfm_eco``      ``reg_clk`` slow    0.680 / 0.660     0.783 / 0.782     1.055        0.0901
+``pfm_eco``      ``reg_clk`` typical 0.438 / 0.426     0.512 / 0.509     0.664        0.0866
+``pfm_eco``      ``reg_clk`` fast    0.300 / 0.290     0.354 / 0.350     0.437        0.0838
+``pfm_interval`` ``clk``     slow    1.677 / 1.680     2.455 / 2.531     2.606        0.2136
+``pfm_interval`` ``clk``     typical 1.115 / 1.128     1.681 / 1.749     1.650        0.1969
+``pfm_interval`` ``clk``     fast    0.788 / 0.792     1.238 / 1.271     1.116        0.1808
+``pfm_interval`` ``reg_clk`` slow    0.681 / 0.661     0.783 / 0.783     1.055        0.0900
+``pfm_interval`` ``reg_clk`` typical 0.439 / 0.427     0.512 / 0.510     0.664        0.0865
+``pfm_interval`` ``reg_clk`` fast    0.300 / 0.290     0.354 / 0.350     0.437        0.0837
 ================ =========== ======= ================= ================= ============ =========
 
 The mean arrival that sign-off measures includes the driving cell that the
@@ -338,6 +339,16 @@ when it takes the ECO level, and times it again with the ECO's Liberty and
 SPEF on release B. Level ``pfm_eco`` is judged by sign-off with the same
 limits as ``pfm``. The ECO's counts are given in the run records.
 
+From release 1.1.1 the ECO's repair rounds repeat until setup at the slow
+corner and hold at the fast one keep 0.04 ns on the extraction after a
+reroute, and the interval ECO's rounds follow the same rule. Two clean
+builds of the same sources can make different frozen databases (the
+frozen stages part inside the global router), so their ECOs make different
+clock moves and counts. The views that a chip integrates are those of one
+build, and release 1.1.1's are run 35's. Their ports, pins, outline, macros
+and function are those of release 1.1, while the clock moves, and with them
+the insertion delays in section 4, are the build's own.
+
 10. Release 1.1 interval interrupt
 ==================================
 
@@ -376,18 +387,22 @@ Object              Rule                                             Check
 =================== ================================================ ==================================
 standard cells      two scan flops, 28 gates and buffers and one     ``scripts/eco_changes.py`` against
                     clock delay buffer added beside their drivers    ``pfm_eco``
-                    and loads, with antenna diodes. No cell of
-                    ``pfm_eco`` resized or moved, at most 15%
-                    changed
+                    and loads, with antenna diodes, then repair
+                    rounds that resize and buffer cells of
+                    ``pfm_eco`` where the margins need it. At most
+                    15% changed
 withdrawn cells     none                                             ``scripts/withdrawn_cells.py``
 macros, outline,    as in ``pfm_eco``                                ``scripts/frozen_geometry.py``,
 pins and ports                                                       sign-off of ``pfm_interval``
 logic               equal to the synthesis of the patched RTL        sign-off of ``pfm_interval``
 clock               read data bit 1 clocked one ``buf_2`` stage      sign-off of ``pfm_interval``
-                    later
+                    later, and the rounds' delay buffers at single
+                    registers and registers clocked one tree stage
+                    earlier, as in the release B ECO
 scan                the two flops in one core chain, neither last    scan shift by the ECO's chain report
 =================== ================================================ ==================================
 
-In run 33 the ECO added 32 instances to the 35,479 instances of
-``pfm_eco`` (0.09%) and removed, resized and moved none. Its sign-off figures
-are in the README and in runs/33_release_1_1.rst.
+In run 35 the ECO changed 41 of the 35,490 instances of ``pfm_eco`` (0.12%):
+it added 38, among them the round's 4 clock delay buffers, resized 3 and
+moved one of them, and removed none. Its sign-off figures are in the README
+and in runs/35_release_1_1_1.rst.

@@ -68,6 +68,14 @@ Run    Stage reached        WNS (ns)      TNS (ns)       Hold (ns)   Overflow  D
 33     sign-off             +0.048        0              +0.044      0         0       1,649,885
 33e    ECO sign-off         +0.043        0              +0.049      0         0       1,652,097
 33i    interval sign-off    +0.043        0              +0.048      0         0       1,652,534
+34a    ECO timing sign-off  +0.065        0              +0.054      0         0       not kept
+34b    sign-off             +0.010        0              +0.043      0         0       1,649,869
+34be   ECO sign-off         +0.072        0              +0.054      0         0       1,652,205
+34bi   interval sign-off    +0.065        0              +0.062      0         0       1,653,109
+35     sign-off             +0.048        0              +0.044      0         0       1,649,885
+35e    ECO sign-off         +0.063        0              +0.054      0         0       1,652,303
+35i    interval sign-off    +0.085        0              +0.053      0         0       1,652,855
+37     clock tree trials    not timed     not timed      not timed   not run   n/a     not kept
 =====  ===================  ============  =============  ==========  ========  ======  ===============
 
 DRC is not counted before routing. Run 25 is the clean rebuild of run 24's flow
@@ -84,7 +92,15 @@ are the interval ECO on run 31's ``pfm_eco`` database in a scratch folder, and
 row 32b is its scratch sign-off as level ``pfm_interval``
 (runs/32_interval_eco.rst). Run 33 is the clean build of release 1.1: rows
 33, 33e and 33i give levels ``pfm``, ``pfm_eco`` and ``pfm_interval``
-(runs/33_release_1_1.rst).
+(runs/33_release_1_1.rst). Run 34a is the release B ECO with the rounds of
+release 1.1.1 on run 27a's frozen database in a scratch folder, timed by
+sign-off's timing checks only, and run 34b a clean build of the weaker kind
+with those rounds, its rows giving the three levels
+(runs/34_eco_exit_rule.rst). Run 35 is release 1.1.1, one ``make signoff``
+from a clean checkout (runs/35_release_1_1_1.rst). Run 36 analysed run 33's
+power and clock tree without a new run of the flow
+(runs/36_power_analysis.rst), and run 37 tried clock tree resizes on run 33's
+``pfm_interval`` database without routing (runs/37_power_trials.rst).
 
 2. Records
 ==========
@@ -148,9 +164,20 @@ row 32b is its scratch sign-off as level ``pfm_interval``
 - 33_release_1_1.rst: the three levels built and signed off from clean
   clones, the release runs of release 1.1, and the cause of the first release
   B round's wrong estimate.
+- 34_eco_exit_rule.rst: the ECO rounds that end on their own extraction, the
+  exit margin measured between extractions, the weaker frozen database closed
+  in two rounds, the replays that show where two clean builds part, and the
+  port reference chosen before the extraction.
+- 35_release_1_1_1.rst: release 1.1.1, the three levels built and signed off
+  by one command from one clean checkout, and its release runs.
+- 36_power_analysis.rst: where release 1.1's power goes, the clock tree by
+  level, the macro leads and release B's clock moves, and the clock tree
+  stage's settings that made every leaf and repeater a ``buf_16``.
+- 37_power_trials.rst: clock tree resize trials, power against insertion
+  delay, for the power recovery of release 1.2.
 
 The picture layout.png shows the routed layout of level ``pfm_interval`` of
-run 33 from its GDS, drawn by ``make layout_image``.
+run 35 from its GDS, drawn by ``make layout_image``.
 The picture placed.png shows the placed frozen design of run 33, the clean
 build of release 1.1, written by ``make image`` from its detailed placement:
 macros in blue with their keep-outs in orange and their channels hatched in

@@ -11,7 +11,7 @@ adds the interval interrupt (revision 1.1 of the interface).
 
 ![Routed layout of level pfm_interval](runs/layout.png)
 
-The picture shows the routed layout of level `pfm_interval` of run 33 from its GDS: the four hunt macros at the west,
+The picture shows the routed layout of level `pfm_interval` of run 35 from its GDS: the four hunt macros at the west,
 the three context macros at the east and the two counter macros at the south-east, with the logic band between them.
 The macros stand in facing pairs across channels that hold the flops beside their pins, and context bank 0 stands
 alone beside the context pair.
@@ -19,30 +19,28 @@ alone beside the context pair.
 ## 1. Targets and results
 
 The targets are the specification's, and the three levels are judged against the same limits. Every figure below
-comes from run 33, built from clean clones of the repository in one build folder. The frozen design and the release
-B ECO were built at commit 98adafa (release 1.0's flow), the interval ECO at commit 5b91146, and `make -j3 -k
-signoff` judged the three levels at commit 2241e88; `signoff run --release` then passed on each at commit 3155399.
-No input of a frozen or release B stage differs between these commits, so make rebuilt none of those stages.
-runs/33_release_1_1.rst gives the record. Sign-off reads
-the kit's own cell Liberty and SRAM views for `pfm`, and release B's cell Liberty and extraction rules, written by
-scripts/release_b.py, for `pfm_eco` and `pfm_interval`.
+comes from run 35, release 1.1.1: one `make -j3 -k signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
+a37ef4b at 7 threads, which built and judged the three levels, followed by `signoff run --release` on each level at
+commit 4b2bc18, which holds the recorded figures (runs/35_release_1_1_1.rst). Sign-off reads the kit's own cell
+Liberty and SRAM views for `pfm`, and release B's cell Liberty and extraction rules, written by scripts/release_b.py,
+for `pfm_eco` and `pfm_interval`.
 
 | Target | Specification | `pfm` (installed kit) | `pfm_eco` (release B) | `pfm_interval` (release B) |
 |---|---|---|---|---|
 | Throughput | at least 3,760 Mb/s | 3,760.3 Mb/s | 3,760.3 Mb/s | 3,760.3 Mb/s |
 | Latency | at most 7 cycles | 6 cycles | 6 cycles | 6 cycles |
-| Core clock, slow corner | 8.51 ns (117.5 MHz), no negative slack | WNS +0.048 ns | WNS +0.043 ns | WNS +0.043 ns |
-| Hold, fast corner | no negative slack | +0.044 ns | +0.049 ns | +0.048 ns |
+| Core clock, slow corner | 8.51 ns (117.5 MHz), no negative slack | WNS +0.048 ns | WNS +0.063 ns | WNS +0.085 ns |
+| Hold, fast corner | no negative slack | +0.044 ns | +0.054 ns | +0.053 ns |
 | Register-port clock | 16.0 ns (62.5 MHz) | met | met | met |
 | Scan shift clock | 40.0 ns (25 MHz), mode `shift` | met | met | met |
 | Outline | die at most 2,753,200 um2, width over height 1.386 to 1.414 | 1,963.20 x 1,402.38 um (2,753,152 um2, 1.3999) | the same | the same |
-| Utilization at the start | 56% | 59.05% placed, 62.59% routed | 62.68% routed | 62.70% routed |
-| Placed instances, fill left out | about 30,000 | 35,340 routed | 35,479 routed | 35,511 routed |
+| Utilization at the start | 56% | 59.05% placed, 62.60% routed | 62.69% routed | 62.71% routed |
+| Placed instances, fill left out | about 30,000 | 35,340 routed | 35,490 routed | 35,528 routed |
 | Signal layers | Metal1 to Metal5 | no net above Metal5 | no net above Metal5 | no net above Metal5 |
 | Static IR drop | at most 3% per rail | 0.056% (0.67 mV) | 0.057% (0.68 mV) | 0.057% (0.68 mV) |
 | Power, typical corner, workload | | 74.7 mW | 75.5 mW | 75.5 mW |
 | Release B cells | none in the ECOs | 0 (frozen design) | 0 (scripts/withdrawn_cells.py) | 0 (scripts/withdrawn_cells.py) |
-| Instances changed by the ECO | at most 15% | | 177 of 35,340 frozen instances, 0.50% (scripts/eco_changes.py) | 32 of 35,479 `pfm_eco` instances, 0.09%, none resized or moved |
+| Instances changed by the ECO | at most 15% | | 212 of 35,340 frozen instances, 0.60% (scripts/eco_changes.py) | 41 of 35,490 `pfm_eco` instances, 0.12% |
 | Macros, pins and outline moved by the ECO | none | | none: 9 macros, 216 ports, die and core as frozen (scripts/frozen_geometry.py, sign-off `frozen`) | none against `pfm_eco`, by the same checks |
 | Logic | | equal to its synthesis (sign-off `equiv`) | the frozen synthesis (sign-off `equiv`) | the patched RTL's synthesis (sign-off `equiv`) |
 | UPDATE loop slack at placement | at least +0.2 ns (plan) | -0.079 ns | | |
@@ -52,47 +50,69 @@ scripts/release_b.py, for `pfm_eco` and `pfm_interval`.
 
 ## 2. Status
 
-Release 1.1 is commit 3155399, the commit that run 33's release runs judged; later commits change documents only.
-Release 1.0 stays commit e264baf. The RTL is frozen at commit 1ef22ae with `CHANNELS` = 64, and the constraints and flow of release 1.0 build the frozen database; the release B ECO is the
-script in flow/eco.mk on that database, and the interval ECO the script in flow/interval_eco.mk on the release B
-ECO's database, with the RTL, model and bench changes of revision 1.1 held as patches in eco/.
+Release 1.1.1 is commit a37ef4b, from which run 35's `make signoff` built the three levels; commit 4b2bc18 adds only
+the recorded figures and documents, and later commits change documents, add the power analysis scripts and the
+sign-off configuration of level `pfm_power`, and change no input of a stage of the three levels. Release 1.1 stays
+commit 3155399 and release 1.0 commit e264baf. The RTL is frozen at commit 1ef22ae with `CHANNELS` = 64, and the
+constraints and flow of release 1.0 build the frozen database; the release B ECO is the script in flow/eco.mk on that
+database, and the interval ECO the script in flow/interval_eco.mk on the release B ECO's database, with the RTL, model
+and bench changes of revision 1.1 held as patches in eco/.
+
+Release 1.1.1 changes how the two ECOs end. Up to release 1.1 they ran a fixed count of repair rounds, so the last
+round ended wherever it landed, and whether `pfm_eco` passed depended on which frozen database the build made. Two
+clean builds of one commit part inside the global router of the frozen design's first timing ECO stage and give one
+of three outcomes; on the weaker one (run 27a's, +0.010 ns at sign-off and -0.294 ns on release B's views) release
+1.1's rounds left `pfm_eco` at +0.001 ns (run 30h). The rounds now end on the extraction after a round's reroute,
+once setup at the slow corner and hold at the fast one keep 0.04 ns, at most six rounds, with clock moves planned for
+every endpoint below the repair margin at once (doc/plan.rst, section 11; runs/34_eco_exit_rule.rst). The following
+table gives the builds of this release.
+
+| Build | Frozen kind | `pfm` | `pfm_eco` | `pfm_interval` |
+|---|---|---|---|---|
+| Run 34b, clean clone (frozen at cdd8438, ECOs at a37ef4b) | weaker, trial -0.294 ns | PASS, +0.010 ns | PASS, +0.072 ns, 2 rounds | PASS, +0.065 ns, 1 round |
+| Run 35, clean checkout of a37ef4b, one command | stronger, trial -0.213 ns | PASS, +0.048 ns | PASS, +0.063 ns, 2 rounds | PASS, +0.085 ns, 1 round |
+| Run 30h, release 1.0's rounds, scratch | weaker | +0.010 ns (run 27a) | +0.001 ns, fixed count | |
 
 Closed:
-- The specification (doc/plan.rst, with the functional ECO in section 13), the interface with both revisions
-  (doc/interface.rst), the integration notes (doc/integration.rst) and the review table with the rows of the closure
-  and ECO review (C1 to C5) and of the release 1.1 review (I1 to I7). The revision 1.1 bench found that the
-  interface gave `irq`'s latency as 3 `reg_clk` cycles, leaving out the core's interrupt register; the interface now
-  gives one `clk` cycle and 3 `reg_clk` cycles for both revisions (section 5.5), which the design has always met.
+- The specification (doc/plan.rst, with the functional ECO in section 13 and the power recovery's plan in section
+  14), the interface with both revisions (doc/interface.rst), the integration notes (doc/integration.rst) and the
+  review table with the rows of the closure and ECO review (C1 to C5), of the release 1.1 review (I1 to I7) and of
+  the release 1.2 review (P1 to P6).
 - The reference model (model/), the ten generated cases in tests/cases/, and the RTL of every unit at full size.
 - The testbench: all twelve runs pass on the RTL and on both netlists of each level; line and branch coverage is
   100%, and the mutant bars pass (29 of 30 at the default seed, 20 of 20 in control logic), at revision 1.0 and, on
   the patched copy, at revision 1.1.
 - The whole flow under make, from synthesis to a routed, filled GDS, the release B ECO, the interval ECO and the
   hand-off views of the three levels.
-- The three levels signed off by one `make signoff` (run 33, from clean clones that share one build folder, section 1),
-  then by `signoff run --release` on each.
+- The three levels signed off by one `make signoff` from one clean checkout (run 35), then by `signoff run --release`
+  on each; and by a second clean build of the weaker kind (run 34b).
 - The ECOs' own checks: changed share, withdrawn cells, and macros, pins and outline against the database each ECO
   started from; each is seen to fail on a bad input (tests/eco_checks_test.sh, tests/interval_checks_test.sh).
-- The first release B round's estimate of -3.167 ns after its clock delay (run 31; -3.157 ns in run 33) is a stale
-  required time in the timer's running worst slack, not a delay, and the repair acted on the real paths
-  (runs/33_release_1_1.rst, section 6). The release B stages keep that reading in their logs, since the fix, one full
-  pass of required times, would change an input of released stages; the interval ECO times after such a pass.
+- Every slack reading of the ECO stages follows a full pass of required times, so the stale -3.157 ns estimate of
+  release 1.1's first round no longer appears (the first round of run 35 reads -0.135 ns after its clock delays).
 
 Open:
+- Release 1.2, the power recovery as level `pfm_power`: the plan (doc/plan.rst, section 14), the review rows, the
+  analysis of where the power goes and why the clock tree is made of `buf_16` (runs/36_power_analysis.rst), the
+  clock tree check (scripts/clock_tree_report.tcl, seen failing on a resized copy), the sign-off configuration and its
+  CI checks are in. The ECO stages are not written: trials on run 33's database (runs/37_power_trials.rst) reach
+  67.3 mW with `buf_4` leaves and the dummy loads removed, but move the `clk` mean insertion delay 0.025 ns against
+  the 0.02 ns allowed, so the trunk must give delay back first.
+- Repeatability: two clean builds still part in the frozen design's first timing ECO stage, inside the incremental
+  global router (runs/34_eco_exit_rule.rst, section 6). Naming a report file on every `global_route
+  -start_incremental` stops the garbled marker files and the ODB-0269 stop, but not the parting; only one thread
+  without address randomization repeated. The frozen stages keep their scripts in this release.
+- The ECO rounds read the constraints before the extraction, so `at_mean_arrival` chooses the port reference
+  register on arrivals without parasitics, and the rounds' port readings differ from sign-off's (0.18 ns of hold at
+  the `dm_*` input flops in run 34b). Sign-off passed; the fix is to read the constraints again after the extraction
+  (runs/34_eco_exit_rule.rst, section 7).
 - The UPDATE loop shows -0.079 ns at placement against the +0.2 ns that the plan asks for (signoff/pending). Release
-  B costs the routed loop about 0.25 ns, and the release B ECO recovers it by clock moves
-  (runs/30_release_b_clock_moves.rst). The interval ECO adds no load to its nets.
-- Repeatability: two clean builds part in the first timing ECO round's incremental global route, inside the tool
-  (runs/26_kit_views.rst, section 6). Run 33's frozen level read +0.048 ns of setup where runs 27a and 31 read
-  +0.010 and +0.043 ns.
+  B costs the routed loop about 0.25 ns, and the release B ECO recovers it by clock moves.
 - The mutant that inverts a clock gate's clock survives at both revisions. The bench may not reach inside the
   design, and the mutant's effect does not reach the ports in zero-delay simulation. scripts/clock_gates.py checks
   the implemented netlist for it.
 - The bench's twelve runs take 47 to 58 s together on the patched copy (46.6 s at revision 1.0), over the 40 s that
   sign-off advises for gate-level simulation and mutants; the 8,200-frame counter-saturation second takes most of it.
-- OpenROAD's global router now and then writes its congestion markers to a file with a garbled name in the working
-  folder, and in run 33 it once stopped the frozen timing ECO stage on such a name (ODB-0269); the stage passed when
-  run again (runs/33_release_1_1.rst, section 2).
 
 ## 3. Building
 
@@ -109,12 +129,12 @@ build/pfm/interval/, with the patched copy of the sources in build/pfm/interval/
 | `make views` | hand-off views of `pfm`: netlist, SPEF and Liberty for each corner, LEF, SDC of each mode, GDS |
 | `make release_b` | the release B copy of the kit's views in the build folder (scripts/release_b.py) |
 | `make eco_trial` | the routed frozen database timed on release B at every corner in both modes |
-| `make eco` | the release B ECO on the frozen database: up to three repair rounds with clock moves, antennas, fill |
+| `make eco` | the release B ECO on the frozen database: the first round, antennas, repair rounds until the exit margins hold (at most six), fill |
 | `make eco_gds`, `make eco_views` | the release B ECO's GDS, and its hand-off views with the release B script beside them |
 | `make eco_checks` | the release B ECO's own checks: changed share, withdrawn cells, macros and pins |
 | `make interval_source` | the patched copy: eco/ patches applied, cases written by the patched model, its design.json |
 | `make interval_synth` | the patched copy's synthesis by the frozen script, the reference for equivalence |
-| `make interval_eco` | the interval ECO on the release B ECO's database: the change, antennas, up to two repair rounds, fill, chain report |
+| `make interval_eco` | the interval ECO on the release B ECO's database: the change, antennas, repair rounds with the same exit rule, fill, chain report |
 | `make interval_gds`, `make interval_views` | the interval ECO's GDS, and its hand-off views with the release B script beside them |
 | `make interval_checks` | the interval ECO's own checks against `pfm_eco`: changed share, withdrawn cells, macros, pins and outline |
 | `make signoff` | the three levels: each one's GDS, views, own checks and whole sign-off run |
@@ -134,7 +154,7 @@ The following tools must be on the PATH, with the IHP SG13G2 PDK under `$PDK_ROO
 
 | Tool | Use |
 |---|---|
-| `signoff` | the project's sign-off, configured in signoff/ for the three levels |
+| `signoff` | the project's sign-off, configured in signoff/ for the three levels and `pfm_power` |
 | OpenROAD and OpenSTA | floorplan, placement, clock tree, routing, ECOs and timing |
 | Yosys (with read_slang) | synthesis |
 | Verilator | testbench |
@@ -142,9 +162,9 @@ The following tools must be on the PATH, with the IHP SG13G2 PDK under `$PDK_ROO
 | KLayout | GDS and the layout picture |
 | GNU make, patch, Python 3 with NumPy | flow, patched copy, checks, model and the wire fit |
 
-Stages run on `THREADS` threads (7 unless set on make's command line), at which runs 26, 27, 31 and 33 ran. Two
-clean builds at that count are identical up to the detailed route and part in the first timing ECO round
-(runs/26_kit_views.rst, section 6). Icarus 13 cannot compile the RTL's SystemVerilog, so the four-state check
+Stages run on `THREADS` threads (7 unless set on make's command line), at which runs 26, 27, 31, 33, 34b and 35 ran.
+Two clean builds at that count are identical up to the detailed route and part in the first timing ECO round
+(runs/34_eco_exit_rule.rst, section 6). `make -j3 -k signoff` took 146 minutes in run 35. Icarus 13 cannot compile the RTL's SystemVerilog, so the four-state check
 simulates the routed netlist with cell models taken from the Liberty.
 
 ## 5. Testing
@@ -159,8 +179,11 @@ holds the cells that release B withdraws to at most 8% of instances, and the clo
 release B ECO's configuration, runs the release B script's test (tests/release_b_test.sh), writes the release B
 views and runs the early checks of level `pfm_eco` on the placed database. For level `pfm_interval` it validates the
 configuration, builds the patched copy, runs its lock, design and bench checks, synthesizes it and runs the early
-checks on that netlist. tests/eco_checks_test.sh, tests/interval_checks_test.sh, tests/clock_gates_test.sh and
-tests/unreadable_wires_test.tcl read routed databases and run by hand (`make interval_checks_test` for the second).
+checks on that netlist. For level `pfm_power`, which keeps revision 1.1's logic, it validates the configuration and
+runs the lock, design and bench checks and the early checks on the same copy. tests/eco_checks_test.sh,
+tests/interval_checks_test.sh, tests/clock_gates_test.sh, tests/clock_tree_report_test.sh and
+tests/unreadable_wires_test.tcl read routed databases or sign-off exports and run by hand (`make interval_checks_test`
+for the second).
 
 ## 6. Repository
 
@@ -173,7 +196,7 @@ tests/unreadable_wires_test.tcl read routed databases and run by hand (`make int
 | tests/ | generated stimulus and expected outputs (cases/), the netlist benches, and the tests of the release B script and the own checks |
 | constraints/ | SDC for the functional and shift modes |
 | flow/ | synthesis, floorplan, macros, pins, grid, scan, placement, clock tree, routing, both ECOs, stream-out and views |
-| scripts/ | the floorplan and clock-gate checks, the scan chain tracer and lengths, the netlist writer, the wire fit, the release B script, the patched copy's design.json, the ECO checks and the build comparison |
-| signoff/ | sign-off configuration of the three levels, the specification's limits and the pending list |
+| scripts/ | the floorplan and clock-gate checks, the scan chain tracer and lengths, the netlist writer, the wire fit, the release B script, the patched copy's design.json, the ECO checks, the build comparison, the endpoint slack table, the power breakdown and the clock tree report |
+| signoff/ | sign-off configuration of the three levels and of `pfm_power`, the specification's limits and the pending list |
 | doc/ | specification, interface, integration notes and design review |
 | runs/ | run table, run records, recorded sign-off figures and the layout pictures |
