@@ -81,15 +81,25 @@ against b4), so it adds delay where the leaves already do.
 4. Next step
 ============
 
-The ECO must give back about 0.015 ns at the slow corner without losing more
-than that at the fast one, on the paths of every register below ``buf_4``
-leaves, and the trunk has 419 ``buf_16`` at levels 1 to 14, most of them
-repeaters that drive one or two ``buf_16`` inputs over 70 to 460 um. The
-trials that remain are a repeater removed where its wire is short, with the
-merged net estimated until it is routed, and leaf sizes chosen per leaf from
-each leaf's measured cost. None of this was run, and the repair rounds,
-reroute, typical-corner check and sign-off of section 14 follow only once a
-resize meets the goal and the rule together.
+Each leaf's cost was measured by timing the three databases of trials none,
+b8 and b4 leaf by leaf: a ``buf_4`` leaf costs 0.033 ns at the slow corner
+over a ``buf_8`` one with 2 sinks and 0.045 ns with 8, and saves 4.8 uW
+whatever its load, so the leaves with few sinks give the most power for the
+least delay. From those figures, without a trial, leaves of 7 or 8 sinks at
+``buf_8``, the rest at ``buf_4`` and the dummy loads removed would move the
+``clk`` mean by about +0.004 ns at the slow corner and take about 68.2 mW,
+and trial t5 shows that level 14 at ``buf_8`` then buys 0.9 mW for 0.016 ns.
+The ECO's clock stage should therefore choose each leaf's and each trunk
+buffer's size one at a time, largest saving per delay first, on the timer's
+own arrivals, until the goal is met with the mean within about 0.012 ns at
+both corners, and leave the rest of the 0.02 ns to the reroute. The signal
+``buf_16`` repeaters and the 208 ``sdfrbpq_2`` flops (1.2 mW) are the next
+savings where their paths have slack. A repeater removed where its wire is
+short gives back delay at both corners, but about 0.05 ns at the fast one
+for 0.11 ns at the slow one, while the resizes above cost mostly at the slow
+corner, so it does not balance them alone. None of this was run, and the
+repair rounds, reroute, typical-corner check and sign-off of section 14
+follow once a resize meets the goal and the rule together.
 
 5. Commands
 ===========
