@@ -61,8 +61,9 @@ and bench changes of revision 1.1 held as patches in eco/.
 Release 1.1.1 changes how the two ECOs end. Up to release 1.1 they ran a fixed count of repair rounds, so the last
 round ended wherever it landed, and whether `pfm_eco` passed depended on which frozen database the build made. Two
 clean builds of one commit part inside the global router of the frozen design's first timing ECO stage and give one
-of three outcomes; on the weaker one (run 27a's, +0.010 ns at sign-off and -0.294 ns on release B's views) release
-1.1's rounds left `pfm_eco` at +0.001 ns (run 30h). The rounds now end on the extraction after a round's reroute,
+of three outcomes. Every build before the fix passed, but on the weaker outcome (run 27a's, +0.010 ns at sign-off and
+-0.294 ns on release B's views) the rounds of releases 1.0 and 1.1 left `pfm_eco` at +0.001 ns (run 30h), so a
+build of that kind passes or fails by the last round's landing. The rounds now end on the extraction after a round's reroute,
 once setup at the slow corner and hold at the fast one keep 0.04 ns, at most six rounds, with clock moves planned for
 every endpoint below the repair margin at once (doc/plan.rst, section 11; runs/34_eco_exit_rule.rst). The following
 table gives the builds of this release.
@@ -71,7 +72,8 @@ table gives the builds of this release.
 |---|---|---|---|---|
 | Run 34b, clean clone (frozen at cdd8438, ECOs at a37ef4b) | weaker, trial -0.294 ns | PASS, +0.010 ns | PASS, +0.072 ns, 2 rounds | PASS, +0.065 ns, 1 round |
 | Run 35, clean checkout of a37ef4b, one command | stronger, trial -0.213 ns | PASS, +0.048 ns | PASS, +0.063 ns, 2 rounds | PASS, +0.085 ns, 1 round |
-| Run 30h, release 1.0's rounds, scratch | weaker | +0.010 ns (run 27a) | +0.001 ns, fixed count | |
+| Run 30h, release 1.0's rounds, scratch | weaker | PASS, +0.010 ns (run 27a) | +0.001 ns, fixed count | |
+| Runs 31 and 33, releases 1.0 and 1.1 | stronger | PASS, +0.043 and +0.048 ns | PASS, +0.046 and +0.043 ns, fixed count | run 33: PASS, +0.043 ns |
 
 Closed:
 - The specification (doc/plan.rst, with the functional ECO in section 13 and the power recovery's plan in section
