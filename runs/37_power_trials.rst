@@ -16,11 +16,13 @@ are ``scripts/clock_tree_report.tcl``'s against the unchanged database. No
 trial was repaired, rerouted or signed off, so the figures are bounds on
 what an ECO with these resizes would give, not results.
 
-No trial met both the power goal and the insertion delay rule. Leaves at
-``buf_4`` with the dummy loads removed reach 67.3 mW, under the goal of
-67.9 mW, but move the ``clk`` mean 0.025 ns later at the slow corner against
-the 0.02 ns allowed. The trunk must therefore give delay back, as the plan
-says, and downsizing trunk stages does the opposite. The release 1.2 ECO
+No trial met both the power goal and the insertion delay rule with room
+for the reroute. Leaves at ``buf_4`` with the dummy loads removed reach
+67.3 mW, under the goal of 67.9 mW, but move the ``clk`` mean 0.025 ns
+later at the slow corner against the 0.02 ns allowed, and leaves sized by
+their measured cost (t7) keep the mean within 0.009 ns at 68.1 mW. The
+last 0.2 mW, and what the repair rounds add, must come from part of the
+trunk or from the flops (section 4). The release 1.2 ECO
 stays open (section 4).
 
 2. Trials
@@ -53,6 +55,11 @@ t2     480 leaves to ``buf_4``, levels 12 to 14   67.0      +0.061          +0.0
 t3     t2, and the dummy loads removed            65.2      +0.056          +0.009         3
 t1     480 leaves to ``buf_4``, levels 3 to 14    66.4      +0.216          +0.031         5
        to ``buf_8``
+t7     352 leaves to ``buf_4`` chosen by their    68.1      +0.009          +0.001         0
+       measured cost, 144 to ``buf_8``,
+       dummy loads removed
+t8     t7, and the 245 signal ``buf_16`` to       67.9      +0.009          +0.001         0
+       ``buf_8`` without regard to timing
 =====  =========================================  ========  ==============  =============  =======
 
 In t1, t2 and t3 only the means and a few leads moved by more than
@@ -83,23 +90,28 @@ against b4), so it adds delay where the leaves already do.
 
 Each leaf's cost was measured by timing the three databases of trials none,
 b8 and b4 leaf by leaf: a ``buf_4`` leaf costs 0.033 ns at the slow corner
-over a ``buf_8`` one with 2 sinks and 0.045 ns with 8, and saves 4.8 uW
+over a ``buf_8`` one with 2 sinks and 0.045 ns with 8, and saves 4.6 uW
 whatever its load, so the leaves with few sinks give the most power for the
-least delay. From those figures, without a trial, leaves of 7 or 8 sinks at
-``buf_8``, the rest at ``buf_4`` and the dummy loads removed would move the
-``clk`` mean by about +0.004 ns at the slow corner and take about 68.2 mW,
-and trial t5 shows that level 14 at ``buf_8`` then buys 0.9 mW for 0.016 ns.
+least delay. Trial t7 took the leaves to ``buf_4`` in that order until the
+predicted slow mean reached +0.010 ns, and measured +0.009 ns and 68.1 mW,
+with every figure of the clock tree check within 0.02 ns and the ``buf_4``
+leaves' slew at most 92 ps at the slow corner. The signal ``buf_16``
+repeaters are worth only 0.2 mW together (t8), and trial t5 shows that
+level 14 at ``buf_8`` buys 0.9 mW for 0.016 ns. The 208 ``sdfrbpq_2`` flops
+take 1.2 mW.
+
 The ECO's clock stage should therefore choose each leaf's and each trunk
 buffer's size one at a time, largest saving per delay first, on the timer's
 own arrivals, until the goal is met with the mean within about 0.012 ns at
-both corners, and leave the rest of the 0.02 ns to the reroute. The signal
-``buf_16`` repeaters and the 208 ``sdfrbpq_2`` flops (1.2 mW) are the next
-savings where their paths have slack. A repeater removed where its wire is
+both corners, and leave the rest of the 0.02 ns to the reroute. Part of
+level 14 and the ``sdfrbpq_2`` flops whose paths have slack are the next
+savings after t7. A repeater removed where its wire is
 short gives back delay at both corners, but about 0.05 ns at the fast one
 for 0.11 ns at the slow one, while the resizes above cost mostly at the slow
 corner, so it does not balance them alone. None of this was run, and the
 repair rounds, reroute, typical-corner check and sign-off of section 14
-follow once a resize meets the goal and the rule together.
+follow once a resize meets the goal and the rule together. Trials t7 and t8
+are the only part that was measured.
 
 5. Commands
 ===========

@@ -97,9 +97,10 @@ Open:
 - Release 1.2, the power recovery as level `pfm_power`: the plan (doc/plan.rst, section 14), the review rows, the
   analysis of where the power goes and why the clock tree is made of `buf_16` (runs/36_power_analysis.rst), the
   clock tree check (scripts/clock_tree_report.tcl, seen failing on a resized copy), the sign-off configuration and its
-  CI checks are in. The ECO stages are not written: trials on run 33's database (runs/37_power_trials.rst) reach
-  67.3 mW with `buf_4` leaves and the dummy loads removed, but move the `clk` mean insertion delay 0.025 ns against
-  the 0.02 ns allowed, so the trunk must give delay back first.
+  CI checks are in. The ECO stages are not written. Trials on run 33's database without routing
+  (runs/37_power_trials.rst) reach 68.1 mW with leaves resized by their measured cost and the dummy loads removed,
+  with the `clk` mean insertion delay within 0.009 ns of `pfm_interval`'s; the last 0.2 mW to the 67.9 mW goal, and
+  what repair adds, must come from part of the trunk or the flops.
 - Repeatability: two clean builds still part in the frozen design's first timing ECO stage, inside the incremental
   global router (runs/34_eco_exit_rule.rst, section 6). Naming a report file on every `global_route
   -start_incremental` stops the garbled marker files and the ODB-0269 stop, but not the parting; only one thread
