@@ -50,9 +50,10 @@ for `pfm_eco` and `pfm_interval`.
 
 ## 2. Status
 
-Release 1.1.1 is commit a37ef4b, from which run 35's `make signoff` built the three levels; commit 4b2bc18 adds only
-the recorded figures and documents, and later commits change documents, add the power analysis scripts and the
-sign-off configuration of level `pfm_power`, and change no input of a stage of the three levels. Release 1.1 stays
+Release 1.1.1 is commit a37ef4b, from which run 35's `make signoff` built the three levels. The commits after it,
+among them 4b2bc18, which holds the recorded figures and on which the release runs ran, add documents, the power
+analysis scripts, the sign-off configuration of level `pfm_power` and its CI steps, and change no input of a stage of
+the three levels. Release 1.1 stays
 commit 3155399 and release 1.0 commit e264baf. The RTL is frozen at commit 1ef22ae with `CHANNELS` = 64, and the
 constraints and flow of release 1.0 build the frozen database; the release B ECO is the script in flow/eco.mk on that
 database, and the interval ECO the script in flow/interval_eco.mk on the release B ECO's database, with the RTL, model
