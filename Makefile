@@ -130,9 +130,9 @@ check_floorplan: $(GLOBAL_DB)
 image: $(DETAIL_DB)
 	IN_DB=$(DETAIL_DB) IMAGE=runs/placed.png $(OPENROAD) -python -exit flow/save_image.py
 
-# The picture of the interval ECO's final layout that the README shows.
-layout_image: $$(INTERVAL_GDS)
-	$(KLAYOUT) -b -r flow/gds_image.py -rd gds=$(INTERVAL_GDS) \
+# The picture of the power ECO's final layout that the README shows.
+layout_image: $$(POWER_GDS)
+	$(KLAYOUT) -b -r flow/gds_image.py -rd gds=$(POWER_GDS) \
 	  -rd layers=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd image=runs/layout.png
 
 # The placed picture with the global router's overflowing tiles drawn on it.
@@ -179,7 +179,7 @@ ci:
 # all run even after one fails, and the level fails if any did. With -j2 -k
 # a level's sign-off runs while the next ECO is built.
 .PHONY: signoff_frozen signoff_eco
-signoff: signoff_frozen signoff_eco signoff_interval
+signoff: signoff_frozen signoff_eco signoff_interval signoff_power
 
 signoff_frozen: $$(FINAL_GDS) $(PLACED_RPT) $$(VIEW_FILES)
 	@failed=""; \
@@ -209,6 +209,7 @@ signoff_eco: $$(ECO_GDS) $$(ECO_VIEW_FILES)
 -include flow/checks.mk
 -include flow/eco.mk
 -include flow/interval.mk
+-include flow/power.mk
 
 clean:
 	rm -rf $(BUILD) $(SCRATCH)

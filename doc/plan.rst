@@ -1361,3 +1361,56 @@ scan shift and four-state checks on the new database, and
 delay and skew at every corner and mode, each macro port's lead and each
 release B move's offset before and after, and fails where one moves by more
 than 0.02 ns at the slow or the fast corner.
+
+14.5 The ECO as built
+---------------------
+
+The stages are in ``flow/power.mk``. ``power_extract`` extracts the
+``pfm_interval`` database at the three corners, since the interval ECO's
+rounds extract only the slow and fast ones. ``power_resize``
+(``flow/power_resize.tcl`` with ``flow/power_plan.tcl``) plans and makes the
+resize on that extraction, then repairs to the rounds' margins and routes the
+changed nets again; ``power_rounds`` runs ``flow/power_round.tcl`` under the
+release B rounds' driver with the exit rule of section 11; then fill, the
+chain report, the GDS and the views. Every session loads the slow, typical
+and fast corners and reads the constraints after the extraction, so that
+``at_mean_arrival`` picks the port reference register as sign-off does.
+
+- Leaves. A leaf is a ``clk`` buffer that drives only register clock pins
+  and dummy loads. Every leaf is sized to ``buf_8`` and then every free leaf
+  to ``buf_4``, and each register's arrival is timed at both sizes; a leaf's
+  cost is the delay that ``buf_4`` adds at its registers as a share of the
+  ``clk`` mean. Leaves go to ``buf_4`` cheapest first while the predicted
+  mean stays within 0.014 ns of the start at the slow and fast corners and
+  their registers keep 0.08 ns of setup; the others go to ``buf_8`` where
+  their registers keep 0.05 ns. The timer's mean and every macro port's lead
+  of the mixed tree then decide, and the dearest ``buf_4`` leaves go back to
+  ``buf_8`` until both keep 0.014 ns. The remaining 0.006 ns is left to the
+  reroute and the repair rounds.
+- Gated leaves, below a clock gate, take ``buf_8`` only: on the workload the
+  gates are mostly closed, and such a leaf saves nothing at ``buf_4`` while
+  it spends the mean's budget (run 38).
+- Held leaves, on a net that also holds a register, take ``buf_8`` only, and
+  go back to their size where the held register's offset against the
+  registers below its net moves by more than 0.01 ns. At ``buf_4`` the offset
+  would move by the leaf's own delay, about 0.04 ns.
+- No trunk stage is resized. A trunk ``buf_8`` costs 0.011 to 0.016 ns a
+  level at the slow corner (run 37), and a repeater removed gives back about
+  0.11 ns at slow but 0.05 ns at fast, so it cannot pay for the leaves, whose
+  cost is mostly at slow, without moving the fast mean out of its band.
+- The 300 dummy loads are removed.
+- Signal buffers (``buf_16``, ``buf_8``, ``buf_4``), inverters (``inv_8``,
+  ``inv_4``) and ``sdfrbpq_2`` flops go one size down, largest power first
+  by the timer's vectorless estimate at the typical corner, and a resize
+  stays where setup through the cell keeps 0.10 ns (the repair margin and
+  0.02 ns for the reroute). Cells on a net with a port or a macro pin, hold
+  buffers, the SRAM input buffers and every cell of the clock network stay.
+- Acceptance. The resized leaves are listed in the stage's report. Each
+  round reads them on the extraction after the last reroute, and a leaf with
+  a register below 0.05 ns of setup, or a register clock pin over 130 ps at
+  typical or 200 ps at slow, goes back one size before the round repairs;
+  such a leaf counts as a miss in the round's reading, so the rounds do not
+  end on it.
+- Every incremental global route names its report file, and the nets that
+  the resize changed are laid again before the estimates are read, since the
+  saved global routes are those of the start (RSZ-0074 in run 38).

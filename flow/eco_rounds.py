@@ -17,6 +17,8 @@ parser.add_argument("--out-db", required=True)
 parser.add_argument("--out-spef", required=True, help="extraction name that the next stage reads")
 parser.add_argument("--logs", required=True)
 parser.add_argument("--bound", type=int, default=6)
+parser.add_argument("--script", default="flow/eco_round.tcl", help="the round's OpenROAD script")
+parser.add_argument("--corners", default="slow,fast", help="corners of the extraction that a round writes")
 args = parser.parse_args()
 
 reports = os.environ["REPORT_DIR"]
@@ -24,8 +26,11 @@ scratch = os.environ["SCRATCH_DIR"]
 folder = os.path.dirname(args.out_db)
 
 
+# Misses of the power ECO's acceptance rule ("rule") count with the slew and
+# capacitance misses; the release B rounds write none.
 def score(figures):
-    return (1 - figures["met"], figures["deficit"], figures["slew"] + figures["capacitance"])
+    return (1 - figures["met"], figures["deficit"],
+            figures["slew"] + figures["capacitance"] + figures.get("rule", 0))
 
 
 def reading(round_name, label):
@@ -51,7 +56,7 @@ for index in range(1, args.bound + 1):
     log = os.path.join(args.logs, round_name + ".log")
     environment = dict(os.environ, IN_DB=database, OUT_DB=round_db, ROUND=round_name, ROUND_SPEF=extraction)
     with open(log, "w") as output:
-        result = subprocess.run([args.openroad, "-no_init", "-exit", "flow/eco_round.tcl"],
+        result = subprocess.run([args.openroad, "-no_init", "-exit", args.script],
                                 env=environment, stdout=output, stderr=subprocess.STDOUT)
     if result.returncode != 0:
         subprocess.run(["tail", "-40", log])
@@ -63,7 +68,8 @@ for index in range(1, args.bound + 1):
         best = (score(start), 0, database, extraction, start)
     print(f"eco_rounds: {round_name} setup {start['setup']:+.3f} -> {end['setup']:+.3f} ns,"
           f" hold {start['hold']:+.3f} -> {end['hold']:+.3f} ns,"
-          f" slew misses {int(end['slew'])}, capacitance misses {int(end['capacitance'])}")
+          f" slew misses {int(end['slew'])}, capacitance misses {int(end['capacitance'])}"
+          + (f", rule misses {int(end['rule'])}" if "rule" in end else ""))
     if score(end) <= best[0]:
         best = (score(end), index, round_db, round_name + "_after", end)
     database, extraction = round_db, round_name + "_after"
@@ -81,6 +87,6 @@ _, index, database, extraction, figures = best
 print(f"eco_rounds: kept {'the input' if index == 0 else f'round {index}'}, setup {figures['setup']:+.3f} ns,"
       f" hold {figures['hold']:+.3f} ns, deficit {figures['deficit']:.3f} ns, met {int(figures['met'])}")
 shutil.copyfile(database, args.out_db)
-for corner in ("slow", "fast"):
+for corner in args.corners.split(","):
     shutil.copyfile(os.path.join(scratch, f"{extraction}_{corner}.spef"),
                     os.path.join(scratch, f"{args.out_spef}_{corner}.spef"))
