@@ -63,6 +63,7 @@ sta::find_requireds
 report_slack $round undone
 repair_to_margins
 buffer_sram_inputs $round
+buffer_sram_outputs $round
 legalize_changed $masters
 
 # ---------------------------------------------------------------- reroute of the changed nets

@@ -465,6 +465,40 @@ proc buffer_sram_inputs {label} {
   puts "$label: $index SRAM inputs buffered"
 }
 
+# The resizer leaves the SRAMs' 64 fF output limit to the flow (release B
+# ECO, run 33). In run 38 one output's net, 150 um long, went from 60 fF to
+# 70 fF on the extraction after the resize's reroute and stayed there through
+# a repair round. An output over 58 fF on the slow extraction gets a buffer
+# beside its pin.
+proc buffer_sram_outputs {label} {
+  set scene [sta::find_scene slow]
+  set index 0
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      set load [expr {[[$pin net] capacitance $scene max] * 1e15}]
+      if {$load <= 58.0} continue
+      set loads {}
+      foreach sink [$net getITerms] {
+        if {[$sink isInputSignal]} {
+          lappend loads [sta::find_pin [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+        }
+      }
+      set box [$iterm getBBox]
+      set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                         [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+      puts [format "%s: %s drives %.1f fF" $label [get_full_name $pin] $load]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location $location \
+        -buffer_name ${label}_output_buffer_$index -net_name ${label}_output_$index
+      incr index
+    }
+  }
+  puts "$label: $index SRAM outputs buffered"
+}
+
 # ---------------------------------------------------------------- readings
 # The release B rounds' reading, with the leaves that miss the acceptance
 # rule counted as misses, so that a round that leaves one is not met.
