@@ -61,9 +61,9 @@ read_extraction $extraction
 start_incremental $round
 sta::find_requireds
 report_slack $round undone
+buffer_sram_outputs $round
 repair_to_margins
 buffer_sram_inputs $round
-buffer_sram_outputs $round
 legalize_changed $masters
 
 # ---------------------------------------------------------------- reroute of the changed nets

@@ -469,7 +469,9 @@ proc buffer_sram_inputs {label} {
 # ECO, run 33). In run 38 one output's net, 150 um long, went from 60 fF to
 # 70 fF on the extraction after the resize's reroute and stayed there through
 # a repair round. An output over 58 fF on the slow extraction gets a buffer
-# beside its pin.
+# beside its pin, ahead of the repair: inserted after it, in the next trial,
+# the buffers cost the SRAM read paths 0.024 ns that no repair saw, and the
+# round ended at +0.033 ns.
 proc buffer_sram_outputs {label} {
   set scene [sta::find_scene slow]
   set index 0
