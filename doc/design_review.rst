@@ -369,11 +369,12 @@ The findings are listed in the following table.
      - The trunk is sized so that each clock's mean insertion delay stays
        within 0.02 ns of ``pfm_interval``'s at slow and fast, and the chip
        keeps its balancing (section 14.2).
-     - ``scripts/clock_tree_report.tcl`` in make signoff, failing outside
-       0.02 ns, and the integration notes' insertion delay table of both
-       levels. The script was seen failing on a copy of ``pfm_interval`` with
-       one trunk buffer resized (run 36); it has not yet run on a
-       ``pfm_power`` database.
+     - ``scripts/clock_tree_report.tcl`` in make signoff (``make
+       clock_tree_check``), failing outside 0.02 ns, and the integration
+       notes' insertion delay table of both levels. The script was seen
+       failing on a copy of ``pfm_interval`` with one trunk buffer resized
+       (run 36). On ``pfm_power`` it passed in run 38 (``clk`` mean +0.012 ns
+       at slow, +0.003 ns at fast); run 39, the clean build of release 1.2, had not ended when this table was written.
    * - P2
      - Setup at the slow corner is not guarded
      - An UPDATE loop path from an 8-sink leaf (60 fF) to a 2-sink leaf
@@ -385,8 +386,13 @@ The findings are listed in the following table.
      - A resize is kept only with at least 0.05 ns of setup at slow through
        every register below it on the extraction after the reroute, and with
        the clock-pin slew under a slow-corner cap of 200 ps (section 14.3).
-     - The ECO's round records, with setup before and after each round on the
-       extraction. Not yet run.
+     - The acceptance rule in every round (``rule_misses`` in
+       ``flow/power_steps.tcl``) and the round records with setup before and
+       after each round on the extraction (run 38). In run 38 the
+       rule, which reads the worst setup at a register's data input too, sent
+       back leaves whose registers missed at capture, and the round ended
+       0.022 ns worse; the rule that reads only launched paths was tried in
+       run 38's last trial (runs/38_power_eco.rst, section 6).
    * - P3
      - Release B's clock relations drift while its moves stay
      - Each macro clock buffer taps the tree about two stages above the
@@ -400,7 +406,9 @@ The findings are listed in the following table.
        set them are left as they are (section 14.2).
      - ``scripts/clock_tree_report.tcl`` in make signoff. It found every one
        of release B's 35 chains and 5 advanced registers when run on
-       ``pfm_eco`` against ``pfm`` (run 36); not yet run on ``pfm_power``.
+       ``pfm_eco`` against ``pfm`` (run 36). On ``pfm_power`` the largest
+       change was a macro port's lead, +0.020 ns in run 38. Run 38 also found that the resize had taken the last buffer of a
+       delay chain for a leaf; delay buffers are excluded since.
    * - P4
      - Typical slew sized to the limit, then rerouted
      - The smallest size that meets 150 ps leaves pins just under it. Typical
@@ -411,7 +419,8 @@ The findings are listed in the following table.
      - Sized to 130 ps at typical, and the ECO's sessions load the typical
        corner and check it after every reroute (section 14.3).
      - The clock slew check of sign-off on ``pfm_power`` and the ECO's
-       typical-corner reading after each reroute. Not yet run.
+       typical-corner reading after each reroute (``rule_misses``), in run
+       38; no register clock pin went over either cap.
    * - P5
      - Removing buffers that no path needs breaks the SRAM pin limits
      - Some buffers serve the SRAM limits that the resizer does not repair
@@ -420,8 +429,11 @@ The findings are listed in the following table.
      - minor
      - Buffers at macro pins, hold buffers and SRAM-limit buffers stay
        (section 14.2).
-     - The capacitance and slew checks of sign-off on ``pfm_power``. Not yet
-       run.
+     - The capacitance and slew checks of sign-off on ``pfm_power``. In run
+       38 one SRAM output's net went from 60 to 70.6 fF after the reroute and
+       sign-off failed it; the ECO's stages now buffer any SRAM output over
+       58 fF ahead of repair, and run 38's last trial passed
+       ``electrical``.
    * - P6
      - The goal's comment and figure disagree
      - 10% below 75.5 mW is 67.95 mW, not 68.0 mW.

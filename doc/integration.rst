@@ -8,19 +8,21 @@ Tulcea-PFM Integration Notes
 1.1 Levels
 ----------
 
-Tulcea-PFM is delivered as one hard block, top module ``pfm_top``, at three
+Tulcea-PFM is delivered as one hard block, top module ``pfm_top``, at four
 levels of the same design. Level ``pfm`` is the frozen design on the installed
-IHP SG13G2 kit. Level ``pfm_eco`` is the same database after the release B
-ECO (section 9), timed on release B's views. Both are revision 1.0 of the
+IHP SG13G2 kit. Level ``pfm_eco`` is the same database after the release B ECO
+(section 9), timed on release B's views. Both are revision 1.0 of the
 interface. Level ``pfm_interval`` is revision 1.1: the ``pfm_eco`` database
 after a functional ECO that adds the interval interrupt (section 10), also on
 release B's views. A chip that takes revision 1.1 takes the views of
-``pfm_interval`` in place of those of ``pfm_eco``. Release B withdraws
-``sg13g2_buf_1``, ``sg13g2_inv_1`` and ``sg13g2_dlygate4sd1_1`` and raises
-wire capacitance by 10% on Metal1 to Metal5. The release B script,
-``scripts/release_b.py``, writes that copy of the kit into the build folder
-at build time, and it is delivered with the ECO's views so that the chip times
-on the same copy. The ports and registers are specified in the Tulcea-PFM
+``pfm_interval`` in place of those of ``pfm_eco``. Level ``pfm_power``,
+release 1.2, is the ``pfm_interval`` database after an ECO that lowers its
+power and keeps its function, pins and clock relations (section 11). Release B
+withdraws ``sg13g2_buf_1``, ``sg13g2_inv_1`` and ``sg13g2_dlygate4sd1_1`` and
+raises wire capacitance by 10% on Metal1 to Metal5. The release B script,
+``scripts/release_b.py``, writes that copy of the kit into the build folder at
+build time, and it is delivered with the ECO's views so that the chip times on
+the same copy. The ports and registers are specified in the Tulcea-PFM
 Interface Specification.
 
 1.2 Views
@@ -406,3 +408,79 @@ In run 35 the ECO changed 41 of the 35,490 instances of ``pfm_eco`` (0.12%):
 it added 38, among them the round's 4 clock delay buffers, resized 3 and
 moved one of them, and removed none. Its sign-off figures are in the README
 and in runs/35_release_1_1_1.rst.
+
+11. Release 1.2 power recovery
+==============================
+
+Level ``pfm_power`` is the ``pfm_interval`` database after an ECO that
+lowers its power (Tulcea-PFM Frame and Path Monitor: Specification and Plan, section 14).
+The function,
+ports, pins, outline, macros, supply and port timing are those of revision
+1.1, and software sees no change. A chip that takes release 1.2 swaps the
+views of ``pfm_interval`` for those of ``pfm_power``, written by ``make
+power_views`` into ``build/pfm/power/views/`` under the same file names and
+with the release B script beside them, and keeps its own clock balancing.
+Release 1.2's views are those that run 39's ``make signoff`` writes from a
+clean checkout; that run had not ended when these notes were written, so
+the figures below are those of run 38's scratch builds on a copy of run 35's
+build folder.
+
+The ECO resized clock tree leaves, removed the tree's dummy loads and
+downsized signal buffers, inverters and two-drive flops, then repaired and
+rerouted the changed nets. What it may change and what it keeps are given in
+the following table, with the check that holds each rule.
+
+=================== ================================================ ==================================
+Object              Rule                                             Check
+=================== ================================================ ==================================
+clock leaves        ``buf_16`` leaves of ``clk`` to ``buf_4`` or     ``scripts/clock_tree_report.tcl``
+                    ``buf_8``; release B's delay buffers, the        (``make clock_tree_check``)
+                    flow's clock sink buffers, the trunk, the macro
+                    taps and ``reg_clk`` as they were
+clock relations     each clock's mean insertion delay, each macro    ``scripts/clock_tree_report.tcl``,
+                    clock port's lead and each release B move's      func and shift modes
+                    offset within 0.02 ns of ``pfm_interval`` at
+                    the slow and fast corners
+dummy loads         the clock tree stage's 300 buffers without       ``scripts/eco_changes.py``
+                    loads removed
+signal cells        one size down where setup keeps 0.10 ns; cells   ``scripts/eco_changes.py`` against
+                    at ports and macro pins and hold buffers as      ``pfm_interval``
+                    they were; at most 15% of the instances changed
+withdrawn cells     none                                             ``scripts/withdrawn_cells.py``
+macros, outline,    as in ``pfm_interval``                           ``scripts/frozen_geometry.py``,
+pins and ports                                                       sign-off of ``pfm_power``
+logic               equal to the synthesis of the patched RTL        sign-off of ``pfm_power``
+scan                chains as in ``pfm_interval``                    scan shift by the ECO's chain report
+=================== ================================================ ==================================
+
+The insertion delays in the views of run 38's seventh trial are given in the
+following table beside those of ``pfm_interval`` in run 35, as the views'
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (rise / fall, ns)
+and the clock pin's capacitance.
+
+================ =========== ======= ================= ================= =========
+Level            Clock       Corner  Min, rise / fall  Max, rise / fall  Pin (pF)
+================ =========== ======= ================= ================= =========
+``pfm_interval`` ``clk``     slow    1.677 / 1.680     2.455 / 2.531     0.2136
+``pfm_power``    ``clk``     slow    1.686 / 1.687     2.468 / 2.510     0.2139
+``pfm_interval`` ``clk``     typical 1.115 / 1.128     1.681 / 1.749     0.1969
+``pfm_power``    ``clk``     typical 1.118 / 1.131     1.680 / 1.723     0.1972
+``pfm_interval`` ``clk``     fast    0.788 / 0.792     1.238 / 1.271     0.1808
+``pfm_power``    ``clk``     fast    0.788 / 0.793     1.227 / 1.244     0.1811
+``pfm_interval`` ``reg_clk`` slow    0.681 / 0.661     0.783 / 0.783     0.0900
+``pfm_power``    ``reg_clk`` slow    0.684 / 0.663     0.783 / 0.784     0.0923
+``pfm_interval`` ``reg_clk`` typical 0.439 / 0.427     0.512 / 0.510     0.0865
+``pfm_power``    ``reg_clk`` typical 0.441 / 0.429     0.512 / 0.511     0.0886
+``pfm_interval`` ``reg_clk`` fast    0.300 / 0.290     0.354 / 0.350     0.0837
+``pfm_power``    ``reg_clk`` fast    0.302 / 0.292     0.354 / 0.351     0.0855
+================ =========== ======= ================= ================= =========
+
+The clock tree check of the same trial read the ``clk`` mean at the registers
+0.012 ns later at the slow corner and 0.003 ns at the fast one, and every
+macro lead and release B offset within 0.02 ns. For the supply and IR
+budgets, sign-off's power at the typical corner on the workload was 75.5 mW
+for ``pfm_interval`` (run 35) and 67.3 mW for ``pfm_power`` (run 38, seventh
+trial): 30.6 mW in the SRAMs, 15.2 mW in the flops, 14.5 mW in the clock
+network (22.3 mW before) and 7.0 mW in the rest. The ECO changed 2,473 of the
+35,528 instances of ``pfm_interval`` (6.96%): it resized 2,119 and moved 10 of
+them, removed 300 and added 54.

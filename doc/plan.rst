@@ -1414,3 +1414,16 @@ and fast corners and reads the constraints after the extraction, so that
 - Every incremental global route names its report file, and the nets that
   the resize changed are laid again before the estimates are read, since the
   saved global routes are those of the start (RSZ-0074 in run 38).
+
+Run 38 found two limits of this release's stages, which stay as they are in
+release 1.2 and are open. The acceptance rule reads the worst setup through
+a register, at its data inputs as well as its output. Where the worst path
+is one that the register captures, the resize helped it, and sending the
+leaf back makes it worse (+0.057 ns before a round, +0.035 ns after it); the
+rule's purpose (P2) is the paths that a register launches. And the budget
+counts the macro ports' leads before the reroute: in run 38 the register
+mean read +0.012 ns after it while the macro taps went 0.008 ns earlier, so
+one lead reached +0.020 ns against the 0.02 ns allowed. A trial that removed
+the dummy loads before sizing the leaves, so that the budget would see
+their effect, moved the whole tree 0.023 ns earlier at its first buffer for
+a reason not found, and was not taken (runs/38_power_eco.rst, section 6).

@@ -76,6 +76,9 @@ Run    Stage reached        WNS (ns)      TNS (ns)       Hold (ns)   Overflow  D
 35e    ECO sign-off         +0.063        0              +0.054      0         0       1,652,303
 35i    interval sign-off    +0.085        0              +0.053      0         0       1,652,855
 37     clock tree trials    not timed     not timed      not timed   not run   n/a     not kept
+38     power ECO resize     +0.057        0              +0.051      0         0       not kept
+38s    power sign-off       +0.057        0              +0.051      0         0       1,620,209
+38t    power sign-off       +0.059        0              +0.059      0         0       1,620,071
 =====  ===================  ============  =============  ==========  ========  ======  ===============
 
 DRC is not counted before routing. Run 25 is the clean rebuild of run 24's flow
@@ -100,7 +103,13 @@ with those rounds, its rows giving the three levels
 from a clean checkout (runs/35_release_1_1_1.rst). Run 36 analysed run 33's
 power and clock tree without a new run of the flow
 (runs/36_power_analysis.rst), and run 37 tried clock tree resizes on run 33's
-``pfm_interval`` database without routing (runs/37_power_trials.rst).
+``pfm_interval`` database without routing (runs/37_power_trials.rst). Run 38
+wrote the power ECO's stages on a copy of run 35's build folder: row 38 is
+the flow's extraction after the resize stage of its seventh trial, row 38s
+that trial's sign-off as level ``pfm_power`` (SIGNOFF FAIL on one SRAM
+output's load), and row 38t the sign-off of its last trial, whose clock tree
+check failed (runs/38_power_eco.rst). Run 39, the clean build of release 1.2, had not ended when this table was
+written.
 
 2. Records
 ==========
@@ -175,9 +184,12 @@ power and clock tree without a new run of the flow
   stage's settings that made every leaf and repeater a ``buf_16``.
 - 37_power_trials.rst: clock tree resize trials, power against insertion
   delay, for the power recovery of release 1.2.
+- 38_power_eco.rst: the power ECO's stages written and run on run 35's
+  database, the tool stops met on the way, the acceptance rule's first
+  rounds, and the level's checks and sign-off.
 
-The picture layout.png shows the routed layout of level ``pfm_interval`` of
-run 35 from its GDS, drawn by ``make layout_image``.
+The picture layout.png shows the routed layout of level ``pfm_power`` of
+run 38's last trial from its GDS, drawn by ``make layout_image``.
 The picture placed.png shows the placed frozen design of run 33, the clean
 build of release 1.1, written by ``make image`` from its detailed placement:
 macros in blue with their keep-outs in orange and their channels hatched in

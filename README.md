@@ -5,25 +5,28 @@ its channel number. It frames every channel (DS3 M23, DS3 C-bit parity or G.832 
 errors per second and reports through a register port, which in revision 1.1 also raises an interrupt at the end of
 every one-second interval. Each word passes through unchanged at a fixed latency of 6 cycles, with a 32-bit overhead
 mask and a frame-start flag. The block, `pfm_top`, is closed flat in IHP SG13G2 at 117.5 MHz with nine SRAM macros of
-the kit, and is delivered at three levels: `pfm`, the frozen design on the installed kit; `pfm_eco`, the same database
-after the ECO that absorbs kit release B; and `pfm_interval`, the `pfm_eco` database after the functional ECO that
-adds the interval interrupt (revision 1.1 of the interface).
+the kit, and is delivered at four levels: `pfm`, the frozen design on the installed kit; `pfm_eco`, the same database
+after the ECO that absorbs kit release B; `pfm_interval`, the `pfm_eco` database after the functional ECO that adds
+the interval interrupt (revision 1.1 of the interface); and `pfm_power`, release 1.2, the `pfm_interval` database
+after an ECO that lowers its power and keeps its function, pins and clock relations.
 
-![Routed layout of level pfm_interval](runs/layout.png)
+![Routed layout of level pfm_power](runs/layout.png)
 
-The picture shows the routed layout of level `pfm_interval` of run 35 from its GDS: the four hunt macros at the west,
+The picture shows the routed layout of level `pfm_power` of run 38's last trial from its GDS: the four hunt macros at the west,
 the three context macros at the east and the two counter macros at the south-east, with the logic band between them.
 The macros stand in facing pairs across channels that hold the flops beside their pins, and context bank 0 stands
 alone beside the context pair.
 
 ## 1. Targets and results
 
-The targets are the specification's, and the three levels are judged against the same limits. Every figure below
-comes from run 35, release 1.1.1: one `make -j3 -k signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-a37ef4b at 7 threads, which built and judged the three levels, followed by `signoff run --release` on each level at
-commit 4b2bc18, which holds the recorded figures (runs/35_release_1_1_1.rst). Sign-off reads the kit's own cell
-Liberty and SRAM views for `pfm`, and release B's cell Liberty and extraction rules, written by scripts/release_b.py,
-for `pfm_eco` and `pfm_interval`.
+The targets are the specification's, and the four levels are judged against the same limits, with a power goal of at
+most 67.9 mW for `pfm_power`. The figures of the three released levels below come from run 35, release 1.1.1: one
+`make -j3 -k signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit a37ef4b at 7 threads, followed by `signoff
+run --release` on each level at commit 4b2bc18 (runs/35_release_1_1_1.rst). Run 39, the same command from a clean
+checkout of commit d78eb8d for the four levels, was still running when this README was written, and none of its
+figures is here; its first level, `pfm`, had given SIGNOFF PASS (29 checks) and its own checks had passed. Sign-off
+reads the kit's own cell Liberty and SRAM views for `pfm`, and release B's cell Liberty and extraction rules, written
+by scripts/release_b.py, for the other three.
 
 | Target | Specification | `pfm` (installed kit) | `pfm_eco` (release B) | `pfm_interval` (release B) |
 |---|---|---|---|---|
@@ -48,68 +51,94 @@ for `pfm_eco` and `pfm_interval`.
 | Sign-off, `--release` | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
 | Own checks | pass | floorplan, clock gates, scan shift, four-state: pass | the same, and the changed share, withdrawn cells, macros, pins and outline: pass | the same against `pfm_eco`, scan shift by the ECO's own chain report: pass |
 
+Level `pfm_power` has so far been signed off only on a copy of run 35's build folder (run 38, runs/38_power_eco.rst).
+Its seventh trial, with the stages of commit d78eb8d except that the SRAM outputs were buffered only in the repair
+rounds, passed every own check, the clock tree check included (largest change a macro port's lead, +0.020 ns), and
+gave 67.29 mW with setup +0.057 ns and hold +0.051 ns, but sign-off failed its `electrical` check on one SRAM output
+at 70.59 fF (at most 64), which that database had not buffered, and its `record` check. Its last trial, with three
+changes that release 1.2 did not take, passed every sign-off check but `record` at 67.15 mW, +0.059/+0.059 ns, and
+failed the clock tree check on three macro leads (+0.020 to +0.026 ns).
+
+The power of each level by cell class, at the typical corner on the workload, from sign-off's per-instance figures
+sorted by scripts/power_breakdown.py (mW): run 35 for the released levels, and run 38's seventh trial for `pfm_power`.
+
+| Class | `pfm` | `pfm_eco` | `pfm_interval` | `pfm_power` (run 38) |
+|---|---|---|---|---|
+| SRAM macros | 30.65 | 30.65 | 30.62 | 30.62 |
+| Clock buffers and inverters | 21.90 | 22.26 | 22.27 | 14.51 |
+| Flops | 15.27 | 15.30 | 15.31 | 15.19 |
+| Signal buffers and inverters | 4.96 | 5.28 | 5.29 | 4.95 |
+| Combinational logic | 1.76 | 1.81 | 1.81 | 1.79 |
+| Hold and delay cells | 0.17 | 0.19 | 0.19 | 0.20 |
+| Clock gates | 0.03 | 0.03 | 0.03 | 0.03 |
+| Total | 74.74 | 75.52 | 75.50 | 67.29 |
+
 ## 2. Status
 
-Release 1.1.1 is commit a37ef4b, from which run 35's `make signoff` built the three levels. The commits after it,
-among them 4b2bc18, which holds the recorded figures and on which the release runs ran, add documents, the power
-analysis scripts, the sign-off configuration of level `pfm_power` and its CI steps, and change no input of a stage of
-the three levels. Release 1.1 stays
+Release 1.2 is commit d78eb8d, the power ECO's stages; run 39's `make signoff` of the four levels from a clean
+checkout of it had not ended when this README was written, so release 1.2 is not yet signed off. The commits after
+it add the run records and documents and change no input of a stage. Release 1.1.1 stays commit a37ef4b, release 1.1
 commit 3155399 and release 1.0 commit e264baf. The RTL is frozen at commit 1ef22ae with `CHANNELS` = 64, and the
 constraints and flow of release 1.0 build the frozen database; the release B ECO is the script in flow/eco.mk on that
-database, and the interval ECO the script in flow/interval_eco.mk on the release B ECO's database, with the RTL, model
-and bench changes of revision 1.1 held as patches in eco/.
+database, the interval ECO the script in flow/interval_eco.mk on the release B ECO's database, with the RTL, model and
+bench changes of revision 1.1 held as patches in eco/, and the power ECO the script in flow/power.mk on the interval
+ECO's database.
 
-Release 1.1.1 changes how the two ECOs end. Up to release 1.1 they ran a fixed count of repair rounds, so the last
-round ended wherever it landed, and whether `pfm_eco` passed depended on which frozen database the build made. Two
-clean builds of one commit part inside the global router of the frozen design's first timing ECO stage and give one
-of three outcomes. Every build before the fix passed, but on the weaker outcome (run 27a's, +0.010 ns at sign-off and
--0.294 ns on release B's views) the rounds of releases 1.0 and 1.1 left `pfm_eco` at +0.001 ns (run 30h), so a
-build of that kind passes or fails by the last round's landing. The rounds now end on the extraction after a round's reroute,
-once setup at the slow corner and hold at the fast one keep 0.04 ns, at most six rounds, with clock moves planned for
-every endpoint below the repair margin at once (doc/plan.rst, section 11; runs/34_eco_exit_rule.rst). The following
-table gives the builds of this release.
+Release 1.2 recovers power without a new implementation (doc/plan.rst, section 14). The frozen clock tree stage made
+every leaf and repeater a `buf_16` (runs/36_power_analysis.rst), so about 30% of the block's power was its clock
+network. The power ECO times the slow, typical and fast corners together and reads the constraints after the
+extraction. It measures each `clk` leaf's cost, the delay that `buf_4` adds over `buf_8` at its registers, takes the
+cheapest ungated leaves to `buf_4` while the mean insertion delay and every macro clock port's lead stay within a
+budget of the 0.02 ns allowed, takes the other leaves to `buf_8` where the held registers' offsets keep their place,
+removes the tree's 300 dummy loads, downsizes signal buffers, inverters and two-drive flops where setup keeps
+0.10 ns, buffers SRAM outputs over 58 fF, repairs, and reroutes only the changed nets; repair rounds with release
+1.1.1's exit rule follow, and each round sends back a resized leaf whose registers miss 0.05 ns of setup or the
+clock-pin slew caps (130 ps typical, 200 ps slow). The frozen flow, the release B ECO and the interval ECO are those
+of release 1.1.1; the rounds' driver, flow/eco_rounds.py, gained a script and a corner option whose defaults keep
+their behaviour. The following table gives the builds of this release.
 
-| Build | Frozen kind | `pfm` | `pfm_eco` | `pfm_interval` |
+| Build | `pfm_power` resize, after reroute | Rounds | Sign-off | Clock tree check |
 |---|---|---|---|---|
-| Run 34b, clean clone (frozen at cdd8438, ECOs at a37ef4b) | weaker, trial -0.294 ns | PASS, +0.010 ns | PASS, +0.072 ns, 2 rounds | PASS, +0.065 ns, 1 round |
-| Run 35, clean checkout of a37ef4b, one command | stronger, trial -0.213 ns | PASS, +0.048 ns | PASS, +0.063 ns, 2 rounds | PASS, +0.085 ns, 1 round |
-| Run 30h, release 1.0's rounds, scratch | weaker | PASS, +0.010 ns (run 27a) | +0.001 ns, fixed count | |
-| Runs 31 and 33, releases 1.0 and 1.1 | stronger | PASS, +0.043 and +0.048 ns | PASS, +0.046 and +0.043 ns, fixed count | run 33: PASS, +0.043 ns |
+| Run 38, seventh trial (stages of d78eb8d but SRAM outputs buffered in rounds only), scratch | +0.057/+0.051 ns, one SRAM output at 70.6 fF | round 1 ended +0.035 ns, input kept | FAIL: `electrical` (that output), `record`; 67.29 mW | PASS |
+| Run 38, last trial (launch-only rule, dummy loads first, budget 0.012 ns), scratch | +0.059/+0.059 ns | met at round 1 | 30 checks passed, `record` failed; 67.15 mW | FAIL, three macro leads |
+| Run 39, clean checkout of d78eb8d | running | | | |
 
 Closed:
-- The specification (doc/plan.rst, with the functional ECO in section 13 and the power recovery's plan in section
-  14), the interface with both revisions (doc/interface.rst), the integration notes (doc/integration.rst) and the
-  review table with the rows of the closure and ECO review (C1 to C5), of the release 1.1 review (I1 to I7) and of
-  the release 1.2 review (P1 to P6).
+- The specification (doc/plan.rst, with the functional ECO in section 13 and the power recovery in section 14), the
+  interface with both revisions (doc/interface.rst), the integration notes (doc/integration.rst, with release 1.2's
+  views, insertion delays and power in section 11) and the review table with the rows of the closure and ECO review
+  (C1 to C5), of the release 1.1 review (I1 to I7) and of the release 1.2 review (P1 to P6).
 - The reference model (model/), the ten generated cases in tests/cases/, and the RTL of every unit at full size.
 - The testbench: all twelve runs pass on the RTL and on both netlists of each level; line and branch coverage is
   100%, and the mutant bars pass (29 of 30 at the default seed, 20 of 20 in control logic), at revision 1.0 and, on
   the patched copy, at revision 1.1.
-- The whole flow under make, from synthesis to a routed, filled GDS, the release B ECO, the interval ECO and the
-  hand-off views of the three levels.
-- The three levels signed off by one `make signoff` from one clean checkout (run 35), then by `signoff run --release`
-  on each; and by a second clean build of the weaker kind (run 34b).
+- The whole flow under make, from synthesis to a routed, filled GDS, the release B ECO, the interval ECO, the power
+  ECO and the hand-off views of the four levels.
+- The three released levels signed off by one `make signoff` from one clean checkout (run 35), then by `signoff run
+  --release` on each; and by a second clean build of the weaker kind (run 34b).
 - The ECOs' own checks: changed share, withdrawn cells, and macros, pins and outline against the database each ECO
-  started from; each is seen to fail on a bad input (tests/eco_checks_test.sh, tests/interval_checks_test.sh).
-- Every slack reading of the ECO stages follows a full pass of required times, so the stale -3.157 ns estimate of
-  release 1.1's first round no longer appears (the first round of run 35 reads -0.135 ns after its clock delays).
+  started from; each is seen to fail on a bad input (tests/eco_checks_test.sh, tests/interval_checks_test.sh). The
+  clock tree check (scripts/clock_tree_report.tcl,
+  `make clock_tree_check`) holds each clock's mean insertion delay, each macro clock port's lead and each release B
+  move's offset of `pfm_power` to `pfm_interval` in both modes; it is seen to fail on a copy with one trunk buffer
+  resized (tests/clock_tree_report_test.sh), and it failed run 38's last trial on three macro leads.
 
 Open:
-- Release 1.2, the power recovery as level `pfm_power`: the plan (doc/plan.rst, section 14), the review rows, the
-  analysis of where the power goes and why the clock tree is made of `buf_16` (runs/36_power_analysis.rst), the
-  clock tree check (scripts/clock_tree_report.tcl, seen failing on a resized copy), the sign-off configuration and its
-  CI checks are in. The ECO stages are not written. Trials on run 33's database without routing
-  (runs/37_power_trials.rst) reach 68.1 mW with leaves resized by their measured cost and the dummy loads removed,
-  with the `clk` mean insertion delay within 0.009 ns of `pfm_interval`'s; the last 0.2 mW to the 67.9 mW goal, and
-  what repair adds, must come from part of the trunk or the flops.
+- Release 1.2: run 39, the clean-checkout `make signoff` of the four levels at commit d78eb8d, had not ended when this
+  README was written; `pfm_power` is not yet signed off from a clean checkout, and its figures, its `--record` and
+  its `--release` run are not here.
+- The power ECO's acceptance rule reads the worst setup through a register at its data inputs as well as its output.
+  Where a register's worst path is one that it captures, sending its leaf back makes that path worse; in run 38 a round
+  went from +0.057 to +0.035 ns this way. The rule that reads only launched paths was tried but had nothing to act on.
+- The power ECO counts each macro clock port's lead before the reroute; in run 38 one lead reached +0.020 ns after it,
+  at the 0.02 ns allowed. Removing the dummy loads first moved the whole tree 0.023 ns earlier at its first buffer, for
+  a reason not found (runs/38_power_eco.rst, section 6).
 - Repeatability: two clean builds still part in the frozen design's first timing ECO stage, inside the incremental
-  global router (runs/34_eco_exit_rule.rst, section 6). Naming a report file on every `global_route
-  -start_incremental` stops the garbled marker files and the ODB-0269 stop, but not the parting; only one thread
-  without address randomization repeated. The frozen stages keep their scripts in this release.
-- The ECO rounds read the constraints before the extraction, so `at_mean_arrival` chooses the port reference
-  register on arrivals without parasitics, and the rounds' port readings differ from sign-off's (0.18 ns of hold at
-  the `dm_*` input flops in run 34b). Sign-off passed; the fix is to read the constraints again after the extraction
-  (runs/34_eco_exit_rule.rst, section 7).
+  global router (runs/34_eco_exit_rule.rst, section 6). The power ECO's stages name a report file on every
+  incremental global route; the frozen stages keep their scripts.
+- The release B and interval rounds read the constraints before the extraction, so `at_mean_arrival` chooses the port
+  reference register on arrivals without parasitics (runs/34_eco_exit_rule.rst, section 7); the power ECO's sessions
+  read them after it.
 - The UPDATE loop shows -0.079 ns at placement against the +0.2 ns that the plan asks for (signoff/pending). Release
   B costs the routed loop about 0.25 ns, and the release B ECO recovers it by clock moves.
 - The mutant that inverts a clock gate's clock survives at both revisions. The bench may not reach inside the
@@ -123,7 +152,8 @@ Open:
 The flow is the project's own OpenROAD Tcl stages and Python on OpenDB under make. Each stage saves a database under
 the build folder (build/pfm/ unless `BUILD` is set) and reruns only when the content of its inputs changes. The
 release B ECO's databases, views and reports are under build/pfm/eco/, and the interval ECO's under
-build/pfm/interval/, with the patched copy of the sources in build/pfm/interval/source/.
+build/pfm/interval/, with the patched copy of the sources in build/pfm/interval/source/, and the power ECO's under
+build/pfm/power/.
 
 | Target | Result |
 |---|---|
@@ -141,15 +171,18 @@ build/pfm/interval/, with the patched copy of the sources in build/pfm/interval/
 | `make interval_eco` | the interval ECO on the release B ECO's database: the change, antennas, repair rounds with the same exit rule, fill, chain report |
 | `make interval_gds`, `make interval_views` | the interval ECO's GDS, and its hand-off views with the release B script beside them |
 | `make interval_checks` | the interval ECO's own checks against `pfm_eco`: changed share, withdrawn cells, macros, pins and outline |
-| `make signoff` | the three levels: each one's GDS, views, own checks and whole sign-off run |
+| `make power_eco` | the power ECO on the interval ECO's database: three-corner extraction, the resize with its repair and reroute, repair rounds with the same exit rule and the acceptance rule, fill, chain report |
+| `make power_gds`, `make power_views` | the power ECO's GDS, and its hand-off views with the release B script beside them |
+| `make power_checks` | the power ECO's own checks against `pfm_interval`: changed share, withdrawn cells, macros, pins and outline, and the clock tree check (`make clock_tree_check`) in both modes |
+| `make signoff` | the four levels: each one's GDS, views, own checks and whole sign-off run |
 | `make scan_shift`, `make four_state` | gate-level shift through all eight scan chains, and an Icarus run in which no output may be unknown after reset |
-| `make layout_image` | runs/layout.png from the interval ECO's GDS |
+| `make layout_image` | runs/layout.png from the power ECO's GDS |
 | `make ci` | the test command below |
 | `python3 model/cases.py` | regenerates the model's cases in tests/cases/ |
 | `python3 scripts/fit_wire_rc.py DEF SPEF` | per-layer wire resistance and capacitance fitted to an extraction |
 
-`make -j3 -k signoff` judges the three levels side by side, each as soon as its layout and views are built, and
-judges every level even when one fails. `SIGNOFF_FLAGS` adds options to the three sign-off runs, and another build
+`make -j3 -k signoff` judges the four levels side by side, each as soon as its layout and views are built, and
+judges every level even when one fails. `SIGNOFF_FLAGS` adds options to the four sign-off runs, and another build
 folder is judged with `signoff run signoff/NAME.toml -D build=FOLDER`.
 
 ## 4. Required tools
@@ -158,7 +191,7 @@ The following tools must be on the PATH, with the IHP SG13G2 PDK under `$PDK_ROO
 
 | Tool | Use |
 |---|---|
-| `signoff` | the project's sign-off, configured in signoff/ for the three levels and `pfm_power` |
+| `signoff` | the project's sign-off, configured in signoff/ for the four levels |
 | OpenROAD and OpenSTA | floorplan, placement, clock tree, routing, ECOs and timing |
 | Yosys (with read_slang) | synthesis |
 | Verilator | testbench |
@@ -166,9 +199,10 @@ The following tools must be on the PATH, with the IHP SG13G2 PDK under `$PDK_ROO
 | KLayout | GDS and the layout picture |
 | GNU make, patch, Python 3 with NumPy | flow, patched copy, checks, model and the wire fit |
 
-Stages run on `THREADS` threads (7 unless set on make's command line), at which runs 26, 27, 31, 33, 34b and 35 ran.
+Stages run on `THREADS` threads (7 unless set on make's command line), at which runs 26, 27, 31, 33, 34b, 35, 38 and
+39 ran.
 Two clean builds at that count are identical up to the detailed route and part in the first timing ECO round
-(runs/34_eco_exit_rule.rst, section 6). `make -j3 -k signoff` took 146 minutes in run 35. Icarus 13 cannot compile the RTL's SystemVerilog, so the four-state check
+(runs/34_eco_exit_rule.rst, section 6). `make -j3 -k signoff` took 146 minutes for three levels in run 35; run 39, for four, had not ended when this README was written. Icarus 13 cannot compile the RTL's SystemVerilog, so the four-state check
 simulates the routed netlist with cell models taken from the Liberty.
 
 ## 5. Testing
@@ -199,8 +233,8 @@ for the second).
 | eco/ | revision 1.1 as patches to rtl/, model/ and tb/ |
 | tests/ | generated stimulus and expected outputs (cases/), the netlist benches, and the tests of the release B script and the own checks |
 | constraints/ | SDC for the functional and shift modes |
-| flow/ | synthesis, floorplan, macros, pins, grid, scan, placement, clock tree, routing, both ECOs, stream-out and views |
+| flow/ | synthesis, floorplan, macros, pins, grid, scan, placement, clock tree, routing, the three ECOs, stream-out and views |
 | scripts/ | the floorplan and clock-gate checks, the scan chain tracer and lengths, the netlist writer, the wire fit, the release B script, the patched copy's design.json, the ECO checks, the build comparison, the endpoint slack table, the power breakdown and the clock tree report |
-| signoff/ | sign-off configuration of the three levels and of `pfm_power`, the specification's limits and the pending list |
+| signoff/ | sign-off configuration of the four levels, the specification's limits and the pending list |
 | doc/ | specification, interface, integration notes and design review |
 | runs/ | run table, run records, recorded sign-off figures and the layout pictures |
