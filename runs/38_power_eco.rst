@@ -244,6 +244,14 @@ the order of the seventh trial, which the clock tree check passed, and the
 rule as written (section 4). The launch-only rule had no miss to act on in
 this trial, so it stays untried.
 
+The own checks' test, ``tests/interval_checks_test.sh``, ran on this
+trial's database against ``pfm_interval`` with the environment that ``make
+power_checks_test`` gives it: the database passed every check, and each
+broken copy (5,685 instances moved, a withdrawn cell, a macro, port and
+outline moved, an unscanned flop, a clock gate's clock open, a short chain
+report and a flop's data open) failed, and the test ended with
+``interval_checks_test: PASS``.
+
 7. Commands
 ===========
 

@@ -117,7 +117,8 @@ Closed:
 - The three released levels signed off by one `make signoff` from one clean checkout (run 35), then by `signoff run
   --release` on each; and by a second clean build of the weaker kind (run 34b).
 - The ECOs' own checks: changed share, withdrawn cells, and macros, pins and outline against the database each ECO
-  started from; each is seen to fail on a bad input (tests/eco_checks_test.sh, tests/interval_checks_test.sh). The
+  started from; each is seen to fail on a bad input (tests/eco_checks_test.sh, tests/interval_checks_test.sh, the
+  latter also on run 38's last `pfm_power` database against `pfm_interval`, as `make power_checks_test` runs it). The
   clock tree check (scripts/clock_tree_report.tcl,
   `make clock_tree_check`) holds each clock's mean insertion delay, each macro clock port's lead and each release B
   move's offset of `pfm_power` to `pfm_interval` in both modes; it is seen to fail on a copy with one trunk buffer
