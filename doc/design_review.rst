@@ -374,7 +374,7 @@ The findings are listed in the following table.
        notes' insertion delay table of both levels. The script was seen
        failing on a copy of ``pfm_interval`` with one trunk buffer resized
        (run 36). On ``pfm_power`` it passed in run 38 (``clk`` mean +0.012 ns
-       at slow, +0.003 ns at fast); run 39, the clean build of release 1.2, had not ended when this table was written.
+       at slow, +0.003 ns at fast); run 39, the clean build of the release 1.2 candidate, had not reached the check when this table was written.
    * - P2
      - Setup at the slow corner is not guarded
      - An UPDATE loop path from an 8-sink leaf (60 fF) to a 2-sink leaf

@@ -420,10 +420,11 @@ ports, pins, outline, macros, supply and port timing are those of revision
 views of ``pfm_interval`` for those of ``pfm_power``, written by ``make
 power_views`` into ``build/pfm/power/views/`` under the same file names and
 with the release B script beside them, and keeps its own clock balancing.
-Release 1.2's views are those that run 39's ``make signoff`` writes from a
-clean checkout; that run had not ended when these notes were written, so
-the figures below are those of run 38's scratch builds on a copy of run 35's
-build folder.
+Release 1.2 is not signed off: its clean build, run 39, failed the release B
+and interval levels on one SRAM output's load, and had not finished
+``pfm_power`` when these notes were written. The figures below are those of
+run 38's scratch builds on a copy of run 35's build folder, and a chip should
+not take ``pfm_power`` until a clean build of it is signed off.
 
 The ECO resized clock tree leaves, removed the tree's dummy loads and
 downsized signal buffers, inverters and two-drive flops, then repaired and

@@ -1427,3 +1427,13 @@ one lead reached +0.020 ns against the 0.02 ns allowed. A trial that removed
 the dummy loads before sizing the leaves, so that the budget would see
 their effect, moved the whole tree 0.023 ns earlier at its first buffer for
 a reason not found, and was not taken (runs/38_power_eco.rst, section 6).
+
+Run 39, the clean build of the release 1.2 candidate, found a limit of the
+release B and interval rounds of section 11 as well: they buffer SRAM outputs
+over 58 fF only in the release B ECO's first stage, and a later round's
+reroute left ``u_context_bank1.u_macro/A_DOUT[29]`` at 64.14 fF against 64 fF
+at sign-off, which the rounds' own reading did not count. The power ECO's
+stages buffer such outputs ahead of repair in every stage and round; the
+release B and interval rounds need the same step, and a miss in their
+reading for any SRAM output over 58 fF, before release 1.2 can be built
+again (runs/39_release_1_2.rst).

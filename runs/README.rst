@@ -79,6 +79,10 @@ Run    Stage reached        WNS (ns)      TNS (ns)       Hold (ns)   Overflow  D
 38     power ECO resize     +0.057        0              +0.051      0         0       not kept
 38s    power sign-off       +0.057        0              +0.051      0         0       1,620,209
 38t    power sign-off       +0.059        0              +0.059      0         0       1,620,071
+39     sign-off             +0.048        0              +0.044      0         0       1,649,885
+39e    ECO sign-off, FAIL   +0.055        0              +0.054      0         0       1,652,253
+39i    interval, FAIL       +0.046        0              +0.054      0         0       1,652,690
+39p    power ECO resize     +0.023        0              +0.057      0         0       not kept
 =====  ===================  ============  =============  ==========  ========  ======  ===============
 
 DRC is not counted before routing. Run 25 is the clean rebuild of run 24's flow
@@ -108,8 +112,11 @@ wrote the power ECO's stages on a copy of run 35's build folder: row 38 is
 the flow's extraction after the resize stage of its seventh trial, row 38s
 that trial's sign-off as level ``pfm_power`` (SIGNOFF FAIL on one SRAM
 output's load), and row 38t the sign-off of its last trial, whose clock tree
-check failed (runs/38_power_eco.rst). Run 39, the clean build of release 1.2, had not ended when this table was
-written.
+check failed (runs/38_power_eco.rst). Run 39 is the clean build of the release 1.2 candidate: rows
+39, 39e and 39i give levels ``pfm``, ``pfm_eco`` and ``pfm_interval``, the
+last two failing sign-off's load check on one SRAM output, and row 39p the
+flow's extraction after the power ECO's resize; its rounds and sign-off had
+not ended when this table was written (runs/39_release_1_2.rst).
 
 2. Records
 ==========
@@ -187,6 +194,9 @@ written.
 - 38_power_eco.rst: the power ECO's stages written and run on run 35's
   database, the tool stops met on the way, the acceptance rule's first
   rounds, and the level's checks and sign-off.
+- 39_release_1_2.rst: the clean build of the release 1.2 candidate, the SRAM
+  output that failed the release B and interval levels, and the power ECO on
+  it.
 
 The picture layout.png shows the routed layout of level ``pfm_power`` of
 run 38's last trial from its GDS, drawn by ``make layout_image``.

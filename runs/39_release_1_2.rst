@@ -1,0 +1,90 @@
+=====================================================
+Run 39: release 1.2 from one clean checkout
+=====================================================
+
+1. Outcome
+==========
+
+Run 39 was to be release 1.2. A clean clone of commit d78eb8d, with an empty
+home folder and the build folder inside the clone, ran one command::
+
+    make -j3 -k signoff SIGNOFF_FLAGS=--record
+
+at the default 7 threads, starting at 00:37. It built the frozen design, the
+release B ECO, the interval ECO and the power ECO, wrote the four levels'
+views and judged each level. Make had not ended when this record was written
+(at 03:55): ``pfm_power`` was in its first repair round.
+
+The build did not give SIGNOFF PASS at every level, so release 1.2 is not
+signed off. The frozen design repeated run 35's exactly (every sign-off
+figure equal) and passed. The release B ECO needed three rounds where run 35
+needed two, and its last reroute left one SRAM output over its load:
+
+::
+
+    FAIL  electrical   17 of 19 items passed, 234 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_context_bank1.u_macro/A_DOUT[29] 64.14 fF (at most 64)
+    SIGNOFF FAIL pfm_eco (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record
+
+The net runs 150 um from the context bank 1 SRAM to ``pointer_source[5]``.
+The flow's own extraction of the release B ECO's last round reads it at 63.6
+to 64.1 fF at the slow corner, and the rounds' reading did not count it as a
+miss. The release B stages buffer SRAM outputs over 58 fF only in their
+first stage, and their rounds route again without looking at the outputs.
+The interval ECO starts from that database and leaves the net as it is, so
+``pfm_interval`` failed on the same pin. This is a limit of release 1.1.1's
+ECO stages that run 35 did not meet and run 39 did; the power ECO's stages
+already buffer every SRAM output over 58 fF in each stage and round (run 38),
+and the same step in the release B and interval rounds is the fix for the
+next release of those stages. It was not made in this session.
+
+The following table gives each level's sign-off figures.
+
+=============================== ================== ================== ================== ==================
+Figure                          ``pfm``            ``pfm_eco``        ``pfm_interval``   ``pfm_power``
+=============================== ================== ================== ================== ==================
+Sign-off                        PASS, 29 checks    FAIL, electrical   FAIL, electrical   not reached
+Setup, slow corner              +0.048 ns          +0.055 ns          +0.046 ns
+Hold, fast corner               +0.044 ns          +0.054 ns          +0.054 ns
+Cell area                       572,124 um2        574,492 um2        574,930 um2
+Power, typical corner           74.7 mW            75.5 mW            75.5 mW
+Instances changed by the ECO                       213 of 35,340      32 of 35,490
+                                                   (0.60%)            (0.09%)
+ECO rounds                                         3                  1
+Own checks                      passed             passed             passed
+=============================== ================== ================== ================== ==================
+
+The release B rounds read -0.024 -> +0.045 ns (one slew miss), +0.045 ->
+-0.001 ns and -0.001 -> +0.055 ns, and the interval round found its input
+met (+0.046 ns).
+
+2. The power ECO
+================
+
+The power ECO started from run 39's ``pfm_interval`` database, which read
++0.046 ns of setup and +0.049 ns of hold on the three-corner extraction, with
+six slew misses against the flow's 0.8 ns target. Its resize stage took the
+same 448 free and 71 held leaves as run 38, 292 of them to ``buf_4``, and
+1,637 signal cells down, and read after its reroute:
+
+::
+
+    power_resize: clk mean 2.7702 ns slow, 1.1919 ns fast, 16 macro clock pins, 21 held registers
+    power_resize: 292 buf_4 leaves, mean +0.0136 ns slow, +0.0029 ns fast, leads within 0.0136/0.0029 ns
+    power_resize: leaves by size sg13g2_buf_8 225 sg13g2_buf_16 2 sg13g2_buf_4 292
+    power_resize: after setup 0.0230 hold 0.0570 slew 10 capacitance 0 rule 3 deficit 0.0170 met 0
+
+Its start was 0.039 ns weaker in setup than run 38's, the two leaves whose
+registers lacked setup at ``buf_8`` stayed ``buf_16``, and three leaves fell
+outside the acceptance rule after the reroute. The repair rounds, fill,
+views and sign-off of the level had not ended when this record was written.
+
+3. Commands
+===========
+
+The clone was made by ``git clone`` of the repository and ``git checkout
+d78eb8d``, with ``HOME`` set to an empty folder; ``make_start``,
+``make_end`` and ``make_rc`` in the clone hold the start, the end and make's
+status. ``signoff run signoff/pfm.toml --release`` judged level ``pfm`` in a
+second clone at commit f8b9ba0, whose recorded ``pfm`` figures equal run
+39's, with ``-D build`` naming run 39's build folder: SIGNOFF PASS, 30 checks.

@@ -23,8 +23,11 @@ The targets are the specification's, and the four levels are judged against the 
 most 67.9 mW for `pfm_power`. The figures of the three released levels below come from run 35, release 1.1.1: one
 `make -j3 -k signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit a37ef4b at 7 threads, followed by `signoff
 run --release` on each level at commit 4b2bc18 (runs/35_release_1_1_1.rst). Run 39, the same command from a clean
-checkout of commit d78eb8d for the four levels, was still running when this README was written, and none of its
-figures is here; its first level, `pfm`, had given SIGNOFF PASS (29 checks) and its own checks had passed. Sign-off
+checkout of commit d78eb8d for the four levels (runs/39_release_1_2.rst), gave `pfm` exactly run 35's figures and
+SIGNOFF PASS (29 checks, then 30 with `--release`), but SIGNOFF FAIL at `pfm_eco` and `pfm_interval`: their
+`electrical` check found one SRAM output, `u_context_bank1.u_macro/A_DOUT[29]`, at 64.14 fF against 64 fF, left by
+the third of the release B ECO's rounds (run 35 needed two). Its `pfm_power` was still being built when this README
+was written. Sign-off
 reads the kit's own cell Liberty and SRAM views for `pfm`, and release B's cell Liberty and extraction rules, written
 by scripts/release_b.py, for the other three.
 
@@ -75,9 +78,11 @@ sorted by scripts/power_breakdown.py (mW): run 35 for the released levels, and r
 
 ## 2. Status
 
-Release 1.2 is commit d78eb8d, the power ECO's stages; run 39's `make signoff` of the four levels from a clean
-checkout of it had not ended when this README was written, so release 1.2 is not yet signed off. The commits after
-it add the run records and documents and change no input of a stage. Release 1.1.1 stays commit a37ef4b, release 1.1
+Release 1.2 is not signed off. Its candidate is commit d78eb8d, the power ECO's stages; run 39's `make signoff` of
+the four levels from a clean checkout of it failed `pfm_eco` and `pfm_interval` on one SRAM output's load (64.14 fF,
+at most 64), a limit of release 1.1.1's ECO rounds that this build met and run 35 did not, and had not finished
+`pfm_power` when this README was written. The released levels therefore stay those of release 1.1.1 (run 35). The
+commits after d78eb8d add the run records and documents and change no input of a stage. Release 1.1.1 stays commit a37ef4b, release 1.1
 commit 3155399 and release 1.0 commit e264baf. The RTL is frozen at commit 1ef22ae with `CHANNELS` = 64, and the
 constraints and flow of release 1.0 build the frozen database; the release B ECO is the script in flow/eco.mk on that
 database, the interval ECO the script in flow/interval_eco.mk on the release B ECO's database, with the RTL, model and
@@ -101,7 +106,7 @@ their behaviour. The following table gives the builds of this release.
 |---|---|---|---|---|
 | Run 38, seventh trial (stages of d78eb8d but SRAM outputs buffered in rounds only), scratch | +0.057/+0.051 ns, one SRAM output at 70.6 fF | round 1 ended +0.035 ns, input kept | FAIL: `electrical` (that output), `record`; 67.29 mW | PASS |
 | Run 38, last trial (launch-only rule, dummy loads first, budget 0.012 ns), scratch | +0.059/+0.059 ns | met at round 1 | 30 checks passed, `record` failed; 67.15 mW | FAIL, three macro leads |
-| Run 39, clean checkout of d78eb8d | running | | | |
+| Run 39, clean checkout of d78eb8d (release 1.2 build) | +0.023/+0.057 ns, 3 rule misses | running when this README was written | not reached | not reached |
 
 Closed:
 - The specification (doc/plan.rst, with the functional ECO in section 13 and the power recovery in section 14), the
@@ -125,9 +130,15 @@ Closed:
   resized (tests/clock_tree_report_test.sh), and it failed run 38's last trial on three macro leads.
 
 Open:
-- Release 1.2: run 39, the clean-checkout `make signoff` of the four levels at commit d78eb8d, had not ended when this
-  README was written; `pfm_power` is not yet signed off from a clean checkout, and its figures, its `--record` and
-  its `--release` run are not here.
+- Release 1.2: run 39, the clean-checkout `make signoff` of the four levels at commit d78eb8d, failed `pfm_eco` and
+  `pfm_interval` on `u_context_bank1.u_macro/A_DOUT[29]` at 64.14 fF (at most 64). The release B ECO buffers SRAM
+  outputs over 58 fF only in its first stage; its rounds route again without looking at them, and the flow's own
+  extraction read the net at 63.6 to 64.1 fF without counting a miss. The fix, for the next release of the release B
+  and interval rounds, is the step that the power ECO's stages already take in every stage and round: buffer each
+  SRAM output over 58 fF ahead of repair. It is not made, and no later clean build has run. `pfm_power` of run 39 was
+  still being built when this README was written (its resize read +0.023 ns after its reroute, with three leaves
+  outside the acceptance rule), so the level is signed off only on run 38's scratch builds, not from a clean
+  checkout, and no `--record` or `--release` of it exists.
 - The power ECO's acceptance rule reads the worst setup through a register at its data inputs as well as its output.
   Where a register's worst path is one that it captures, sending its leaf back makes that path worse; in run 38 a round
   went from +0.057 to +0.035 ns this way. The rule that reads only launched paths was tried but had nothing to act on.
