@@ -374,7 +374,7 @@ The findings are listed in the following table.
        notes' insertion delay table of both levels. The script was seen
        failing on a copy of ``pfm_interval`` with one trunk buffer resized
        (run 36). On ``pfm_power`` it passed in run 38 (``clk`` mean +0.012 ns
-       at slow, +0.003 ns at fast); run 39, the clean build of the release 1.2 candidate, had not reached the check when this table was written.
+       at slow, +0.003 ns at fast); in run 39 the ``clk`` mean moved -0.018 ns at slow, within the rule, but four macro leads moved +0.025 to +0.027 ns and the check failed.
    * - P2
      - Setup at the slow corner is not guarded
      - An UPDATE loop path from an 8-sink leaf (60 fF) to a 2-sink leaf
@@ -407,7 +407,7 @@ The findings are listed in the following table.
      - ``scripts/clock_tree_report.tcl`` in make signoff. It found every one
        of release B's 35 chains and 5 advanced registers when run on
        ``pfm_eco`` against ``pfm`` (run 36). On ``pfm_power`` the largest
-       change was a macro port's lead, +0.020 ns in run 38. Run 38 also found that the resize had taken the last buffer of a
+       change was a macro port's lead, +0.020 ns in run 38's seventh trial; in its last trial and in run 39 three and four leads moved by more than 0.02 ns and the check failed (runs/39_release_1_2.rst). Run 38 also found that the resize had taken the last buffer of a
        delay chain for a leaf; delay buffers are excluded since.
    * - P4
      - Typical slew sized to the limit, then rerouted

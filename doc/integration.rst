@@ -421,8 +421,9 @@ views of ``pfm_interval`` for those of ``pfm_power``, written by ``make
 power_views`` into ``build/pfm/power/views/`` under the same file names and
 with the release B script beside them, and keeps its own clock balancing.
 Release 1.2 is not signed off: its clean build, run 39, failed the release B
-and interval levels on one SRAM output's load, and had not finished
-``pfm_power`` when these notes were written. The figures below are those of
+and interval levels on one SRAM output's load, and its ``pfm_power`` failed
+the clock tree check on four macro clock ports' leads (+0.025 to +0.027 ns at
+the slow corner). The figures below are those of
 run 38's scratch builds on a copy of run 35's build folder, and a chip should
 not take ``pfm_power`` until a clean build of it is signed off.
 

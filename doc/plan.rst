@@ -1427,6 +1427,9 @@ one lead reached +0.020 ns against the 0.02 ns allowed. A trial that removed
 the dummy loads before sizing the leaves, so that the budget would see
 their effect, moved the whole tree 0.023 ns earlier at its first buffer for
 a reason not found, and was not taken (runs/38_power_eco.rst, section 6).
+Run 39, with this release's order, showed the same 0.023 ns at the first
+buffer, and four macro leads moved by 0.025 to 0.027 ns, so the clock tree
+check failed: the budget does not hold the leads until the cause is found.
 
 Run 39, the clean build of the release 1.2 candidate, found a limit of the
 release B and interval rounds of section 11 as well: they buffer SRAM outputs

@@ -76,8 +76,46 @@ same 448 free and 71 held leaves as run 38, 292 of them to ``buf_4``, and
 
 Its start was 0.039 ns weaker in setup than run 38's, the two leaves whose
 registers lacked setup at ``buf_8`` stayed ``buf_16``, and three leaves fell
-outside the acceptance rule after the reroute. The repair rounds, fill,
-views and sign-off of the level had not ended when this record was written.
+outside the acceptance rule after the reroute. The first round sent those
+three back to ``buf_16``, buffered one SRAM output and one input, repaired
+and rerouted, and met the exit margins:
+
+::
+
+    power_round_1: clkbuf_leaf_155_clk_regs back from sg13g2_buf_8 to sg13g2_buf_16 (u_context.slice_select\[27\]$_DFF_PN0_ setup 0.036)
+    power_round_1: clkbuf_leaf_163_clk_regs back from sg13g2_buf_8 to sg13g2_buf_16 (pointer_select\[2\]$_DFF_PN0_ setup 0.036)
+    power_round_1: clkbuf_leaf_228_clk_regs back from sg13g2_buf_8 to sg13g2_buf_16 (init_active$_DFF_PN1_ setup 0.023)
+    eco_rounds: power_round_1 setup +0.023 -> +0.052 ns, hold +0.057 -> +0.071 ns, slew misses 0,
+      capacitance misses 0, rule misses 0
+    eco_rounds: margins met after 1 rounds
+
+Fill, the chain report, the GDS and the views followed. The level's own
+checks then ran under make: the changed share (2,470 of 35,522 instances,
+6.95%), withdrawn cells, macros, pins and outline, the floorplan, clock
+gates, scan shift and four-state checks passed, and the clock tree check
+failed in both modes on four macro clock ports' leads at the slow corner:
+
+::
+
+    lead       u_hunt_bank0.u_macro/A_CLK                         slow       0.147     0.173    +0.025 FAIL
+    lead       u_hunt_bank0.u_macro/B_CLK                         slow       0.147     0.173    +0.025 FAIL
+    lead       u_hunt_bank3.u_macro/A_CLK                         slow       0.151     0.178    +0.027 FAIL
+    lead       u_hunt_bank3.u_macro/B_CLK                         slow       0.151     0.179    +0.027 FAIL
+    insertion  clk                                                slow       2.614     2.596    -0.018 ok
+    insertion  clk                                                fast       1.119     1.111    -0.008 ok
+    clock_tree_check: FAIL in func shift
+
+The resize had predicted the ``clk`` mean at +0.0136 ns on the timer; the
+extraction after the round put it at -0.018 ns, and the check's levels show
+the tree 0.023 ns earlier at the slow corner from its first buffer on
+(0.810 ns before, 0.787 ns after), as in run 38's last trial, while the
+``clk`` port's net kept its two loads and its route (898.3 um before, 898.6 um
+after). The seventh trial of run 38 did not show it. The cause was not found
+in this session. The leads moved by the register mean less the macro taps,
+and the taps moved earlier by more than the mean, so the check failed where
+the resize's own reading had kept every lead within 0.014 ns.
+
+The level's sign-off run had not ended when this record was written.
 
 3. Commands
 ===========

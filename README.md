@@ -26,8 +26,8 @@ run --release` on each level at commit 4b2bc18 (runs/35_release_1_1_1.rst). Run 
 checkout of commit d78eb8d for the four levels (runs/39_release_1_2.rst), gave `pfm` exactly run 35's figures and
 SIGNOFF PASS (29 checks, then 30 with `--release`), but SIGNOFF FAIL at `pfm_eco` and `pfm_interval`: their
 `electrical` check found one SRAM output, `u_context_bank1.u_macro/A_DOUT[29]`, at 64.14 fF against 64 fF, left by
-the third of the release B ECO's rounds (run 35 needed two). Its `pfm_power` was still being built when this README
-was written. Sign-off
+the third of the release B ECO's rounds (run 35 needed two). Its `pfm_power` met the rounds' exit margins (+0.052/+0.071 ns)
+but failed the clock tree check on four macro leads (+0.025 to +0.027 ns at the slow corner). Sign-off
 reads the kit's own cell Liberty and SRAM views for `pfm`, and release B's cell Liberty and extraction rules, written
 by scripts/release_b.py, for the other three.
 
@@ -80,8 +80,8 @@ sorted by scripts/power_breakdown.py (mW): run 35 for the released levels, and r
 
 Release 1.2 is not signed off. Its candidate is commit d78eb8d, the power ECO's stages; run 39's `make signoff` of
 the four levels from a clean checkout of it failed `pfm_eco` and `pfm_interval` on one SRAM output's load (64.14 fF,
-at most 64), a limit of release 1.1.1's ECO rounds that this build met and run 35 did not, and had not finished
-`pfm_power` when this README was written. The released levels therefore stay those of release 1.1.1 (run 35). The
+at most 64), a limit of release 1.1.1's ECO rounds that this build met and run 35 did not, and its `pfm_power` failed
+the clock tree check on four macro leads. The released levels therefore stay those of release 1.1.1 (run 35). The
 commits after d78eb8d add the run records and documents and change no input of a stage. Release 1.1.1 stays commit a37ef4b, release 1.1
 commit 3155399 and release 1.0 commit e264baf. The RTL is frozen at commit 1ef22ae with `CHANNELS` = 64, and the
 constraints and flow of release 1.0 build the frozen database; the release B ECO is the script in flow/eco.mk on that
@@ -106,7 +106,7 @@ their behaviour. The following table gives the builds of this release.
 |---|---|---|---|---|
 | Run 38, seventh trial (stages of d78eb8d but SRAM outputs buffered in rounds only), scratch | +0.057/+0.051 ns, one SRAM output at 70.6 fF | round 1 ended +0.035 ns, input kept | FAIL: `electrical` (that output), `record`; 67.29 mW | PASS |
 | Run 38, last trial (launch-only rule, dummy loads first, budget 0.012 ns), scratch | +0.059/+0.059 ns | met at round 1 | 30 checks passed, `record` failed; 67.15 mW | FAIL, three macro leads |
-| Run 39, clean checkout of d78eb8d (release 1.2 build) | +0.023/+0.057 ns, 3 rule misses | running when this README was written | not reached | not reached |
+| Run 39, clean checkout of d78eb8d (release 1.2 build) | +0.023/+0.057 ns, 3 rule misses | 3 leaves sent back, met at round 1, +0.052/+0.071 ns | not ended when this README was written | FAIL, four macro leads +0.025 to +0.027 ns |
 
 Closed:
 - The specification (doc/plan.rst, with the functional ECO in section 13 and the power recovery in section 14), the
@@ -135,16 +135,15 @@ Open:
   outputs over 58 fF only in its first stage; its rounds route again without looking at them, and the flow's own
   extraction read the net at 63.6 to 64.1 fF without counting a miss. The fix, for the next release of the release B
   and interval rounds, is the step that the power ECO's stages already take in every stage and round: buffer each
-  SRAM output over 58 fF ahead of repair. It is not made, and no later clean build has run. `pfm_power` of run 39 was
-  still being built when this README was written (its resize read +0.023 ns after its reroute, with three leaves
-  outside the acceptance rule), so the level is signed off only on run 38's scratch builds, not from a clean
-  checkout, and no `--record` or `--release` of it exists.
+  SRAM output over 58 fF ahead of repair. It is not made, and no later clean build has run. No `--record` or `--release` of `pfm_power` exists.
+- The power ECO's clock: in run 39 and in run 38's last trial the whole `clk` tree came 0.023 ns earlier at the slow
+  corner from its first buffer on, on the extraction after the reroute, although the resize's timer had put the mean
+  at +0.0136 ns; the macro taps moved earlier than the register mean, and four (run 39) or three (run 38) macro leads
+  moved by more than 0.02 ns, so the clock tree check failed. Run 38's seventh trial did not show it. The cause was
+  not found; until it is, the resize's budget does not hold the leads.
 - The power ECO's acceptance rule reads the worst setup through a register at its data inputs as well as its output.
   Where a register's worst path is one that it captures, sending its leaf back makes that path worse; in run 38 a round
   went from +0.057 to +0.035 ns this way. The rule that reads only launched paths was tried but had nothing to act on.
-- The power ECO counts each macro clock port's lead before the reroute; in run 38 one lead reached +0.020 ns after it,
-  at the 0.02 ns allowed. Removing the dummy loads first moved the whole tree 0.023 ns earlier at its first buffer, for
-  a reason not found (runs/38_power_eco.rst, section 6).
 - Repeatability: two clean builds still part in the frozen design's first timing ECO stage, inside the incremental
   global router (runs/34_eco_exit_rule.rst, section 6). The power ECO's stages name a report file on every
   incremental global route; the frozen stages keep their scripts.
