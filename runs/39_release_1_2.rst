@@ -110,10 +110,16 @@ extraction after the round put it at -0.018 ns, and the check's levels show
 the tree 0.023 ns earlier at the slow corner from its first buffer on
 (0.810 ns before, 0.787 ns after), as in run 38's last trial, while the
 ``clk`` port's net kept its two loads and its route (898.3 um before, 898.6 um
-after). The seventh trial of run 38 did not show it. The cause was not found
-in this session. The leads moved by the register mean less the macro taps,
-and the taps moved earlier by more than the mean, so the check failed where
-the resize's own reading had kept every lead within 0.014 ns.
+after). The seventh trial of run 38 did not show it. The flow's slow
+extraction gives the ``clk`` port's net 0.1817 pF before and 0.1729 pF
+after on that same route, 8.8 fF less coupling from its rerouted
+neighbours, and the functional constraints drive the port with a ``buf_2``,
+so the whole tree moves with that net. The leads moved by the register mean
+less the macro taps, and the hunt banks' taps moved a further 0.02 ns
+earlier than the registers, which the resize's reading, taken before the
+dummy loads were removed and before the reroute, did not see; so the check
+failed where that reading had kept every lead within 0.014 ns. Where the
+taps' own 0.02 ns comes from was not found in this session.
 
 The level's sign-off run had not ended when this record was written.
 

@@ -139,8 +139,11 @@ Open:
 - The power ECO's clock: in run 39 and in run 38's last trial the whole `clk` tree came 0.023 ns earlier at the slow
   corner from its first buffer on, on the extraction after the reroute, although the resize's timer had put the mean
   at +0.0136 ns; the macro taps moved earlier than the register mean, and four (run 39) or three (run 38) macro leads
-  moved by more than 0.02 ns, so the clock tree check failed. Run 38's seventh trial did not show it. The cause was
-  not found; until it is, the resize's budget does not hold the leads.
+  moved by more than 0.02 ns, so the clock tree check failed. Run 38's seventh trial did not show it. The tree's
+  0.023 ns is the `clk` port's net: its extracted capacitance fell from 0.1817 to 0.1729 pF on the same route
+  (coupling from rerouted neighbours), and the constraints drive the port with a `buf_2`. The hunt banks' taps moved a
+  further 0.02 ns earlier than the registers, for a reason not found. The resize reads the leads before the dummy
+  loads go and before the reroute, so its budget does not hold them.
 - The power ECO's acceptance rule reads the worst setup through a register at its data inputs as well as its output.
   Where a register's worst path is one that it captures, sending its leaf back makes that path worse; in run 38 a round
   went from +0.057 to +0.035 ns this way. The rule that reads only launched paths was tried but had nothing to act on.
