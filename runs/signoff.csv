@@ -47,3 +47,19 @@ pfm_interval,setup_slack_ns,0.084638
 pfm_interval,synth_cells,26769
 pfm_interval,timed_endpoints,20917
 pfm_interval,wire_length_um,2.589e+06
+pfm_power,bench_latency_cycles,6
+pfm_power,bench_throughput_mbps,3760.28
+pfm_power,cell_area_um2,542805
+pfm_power,core_area_um2,2.63583e+06
+pfm_power,die_area_um2,2.75315e+06
+pfm_power,die_aspect,1.39991
+pfm_power,excepted_endpoints,6300
+pfm_power,exceptions,17
+pfm_power,hold_slack_ns,0.0706
+pfm_power,max_delays_ns,64.51
+pfm_power,period_ns,8.51
+pfm_power,power_mw,67.3362
+pfm_power,setup_slack_ns,0.052236
+pfm_power,synth_cells,26769
+pfm_power,timed_endpoints,20917
+pfm_power,wire_length_um,2.59118e+06
