@@ -432,12 +432,15 @@ The findings are listed in the following table.
      - The capacitance and slew checks of sign-off on ``pfm_power``. In run
        38 one SRAM output's net went from 60 to 70.6 fF after the reroute and
        sign-off failed it; the ECO's stages now buffer any SRAM output over
-       58 fF ahead of repair, and run 38's last trial passed
-       ``electrical``.
+       58 fF ahead of repair, and run 38's last trial and run 39's
+       ``pfm_power`` passed ``electrical``. Run 39's ``pfm_eco`` and
+       ``pfm_interval``, whose release B rounds do not take that step,
+       failed it on one SRAM output at 64.14 fF.
    * - P6
      - The goal's comment and figure disagree
      - 10% below 75.5 mW is 67.95 mW, not 68.0 mW.
      - minor
      - The goal is at most 67.9 mW.
      - Sign-off's goal on ``power_mw`` in the locked limits of
-       ``pfm_power``.
+       ``pfm_power``, passed at 67.29 and 67.15 mW (run 38) and 67.34 mW
+       (run 39).

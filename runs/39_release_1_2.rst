@@ -12,8 +12,7 @@ home folder and the build folder inside the clone, ran one command::
 
 at the default 7 threads, starting at 00:37. It built the frozen design, the
 release B ECO, the interval ECO and the power ECO, wrote the four levels'
-views and judged each level. Make had not ended when this record was written
-(at 03:55): ``pfm_power`` was in its first repair round.
+views and judged each level. Make ended at 04:22, after 224 minutes, with status 2.
 
 The build did not give SIGNOFF PASS at every level, so release 1.2 is not
 signed off. The frozen design repeated run 35's exactly (every sign-off
@@ -43,15 +42,15 @@ The following table gives each level's sign-off figures.
 =============================== ================== ================== ================== ==================
 Figure                          ``pfm``            ``pfm_eco``        ``pfm_interval``   ``pfm_power``
 =============================== ================== ================== ================== ==================
-Sign-off                        PASS, 29 checks    FAIL, electrical   FAIL, electrical   not reached
-Setup, slow corner              +0.048 ns          +0.055 ns          +0.046 ns
-Hold, fast corner               +0.044 ns          +0.054 ns          +0.054 ns
-Cell area                       572,124 um2        574,492 um2        574,930 um2
-Power, typical corner           74.7 mW            75.5 mW            75.5 mW
-Instances changed by the ECO                       213 of 35,340      32 of 35,490
-                                                   (0.60%)            (0.09%)
-ECO rounds                                         3                  1
-Own checks                      passed             passed             passed
+Sign-off                        PASS, 29 checks    FAIL, electrical   FAIL, electrical   PASS, 30 checks
+Setup, slow corner              +0.048 ns          +0.055 ns          +0.046 ns          +0.052 ns
+Hold, fast corner               +0.044 ns          +0.054 ns          +0.054 ns          +0.071 ns
+Cell area                       572,124 um2        574,492 um2        574,930 um2        542,805 um2
+Power, typical corner           74.7 mW            75.5 mW            75.5 mW            67.3 mW
+Instances changed by the ECO                       213 of 35,340      32 of 35,490       2,470 of 35,522
+                                                   (0.60%)            (0.09%)            (6.95%)
+ECO rounds                                         3                  1                  1
+Own checks                      passed             passed             passed             clock tree failed
 =============================== ================== ================== ================== ==================
 
 The release B rounds read -0.024 -> +0.045 ns (one slew miss), +0.045 ->
@@ -121,7 +120,30 @@ dummy loads were removed and before the reroute, did not see; so the check
 failed where that reading had kept every lead within 0.014 ns. Where the
 taps' own 0.02 ns comes from was not found in this session.
 
-The level's sign-off run had not ended when this record was written.
+The level's sign-off gave SIGNOFF PASS with 30 checks passed, the power goal
+included (67.34 mW against at most 67.9 mW), and its figures were recorded
+(commit ed60b05). By cell class, against run 39's ``pfm_interval``, in mW:
+
+============================== ================== ==================
+Class                          ``pfm_interval``   ``pfm_power``
+============================== ================== ==================
+SRAM macros                    30.62              30.62
+Flops                          15.31              15.19
+Clock buffers and inverters    22.26              14.54
+Signal buffers and inverters   5.27               4.96
+Combinational logic            1.81               1.79
+Hold and delay cells           0.19               0.21
+Clock gates                    0.03               0.03
+Total                          75.49              67.34
+============================== ================== ==================
+
+``signoff run signoff/pfm_power.toml --release`` was first run from a second
+clone with ``-D build`` naming run 39's folder, as for ``pfm``, and failed:
+the patched copy's design.json names its sources relative to the build
+clone (``build/pfm/interval/source/rtl/pfm_pkg.sv`` not found), so the
+design, bench, coverage, mutants and the checks after them could not run
+there. It was then started in run 39's own clone at commit ed60b05, and had
+not ended when this record was written.
 
 3. Commands
 ===========

@@ -82,7 +82,7 @@ Run    Stage reached        WNS (ns)      TNS (ns)       Hold (ns)   Overflow  D
 39     sign-off             +0.048        0              +0.044      0         0       1,649,885
 39e    ECO sign-off, FAIL   +0.055        0              +0.054      0         0       1,652,253
 39i    interval, FAIL       +0.046        0              +0.054      0         0       1,652,690
-39p    power ECO round 1    +0.052        0              +0.071      0         0       not kept
+39p    power sign-off       +0.052        0              +0.071      0         0       1,620,566
 =====  ===================  ============  =============  ==========  ========  ======  ===============
 
 DRC is not counted before routing. Run 25 is the clean rebuild of run 24's flow
@@ -114,9 +114,9 @@ that trial's sign-off as level ``pfm_power`` (SIGNOFF FAIL on one SRAM
 output's load), and row 38t the sign-off of its last trial, whose clock tree
 check failed (runs/38_power_eco.rst). Run 39 is the clean build of the release 1.2 candidate: rows
 39, 39e and 39i give levels ``pfm``, ``pfm_eco`` and ``pfm_interval``, the
-last two failing sign-off's load check on one SRAM output, and row 39p the
-flow's extraction after the power ECO's first repair round, which met the
-exit margins; the level's clock tree check failed on four macro leads (runs/39_release_1_2.rst).
+last two failing sign-off's load check on one SRAM output, and row 39p level
+``pfm_power``, which passed sign-off but failed its own clock tree check on
+four macro leads (runs/39_release_1_2.rst).
 
 2. Records
 ==========

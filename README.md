@@ -26,8 +26,11 @@ run --release` on each level at commit 4b2bc18 (runs/35_release_1_1_1.rst). Run 
 checkout of commit d78eb8d for the four levels (runs/39_release_1_2.rst), gave `pfm` exactly run 35's figures and
 SIGNOFF PASS (29 checks, then 30 with `--release`), but SIGNOFF FAIL at `pfm_eco` and `pfm_interval`: their
 `electrical` check found one SRAM output, `u_context_bank1.u_macro/A_DOUT[29]`, at 64.14 fF against 64 fF, left by
-the third of the release B ECO's rounds (run 35 needed two). Its `pfm_power` met the rounds' exit margins (+0.052/+0.071 ns)
-but failed the clock tree check on four macro leads (+0.025 to +0.027 ns at the slow corner). Sign-off
+the third of the release B ECO's rounds (run 35 needed two). Its `pfm_power` gave SIGNOFF PASS (30 checks) at 67.34 mW against
+the goal of 67.9 mW, with +0.052 ns of setup and +0.071 ns of hold, and passed every own check but the clock tree
+check, which failed on four macro leads (+0.025 to +0.027 ns at the slow corner); its figures are recorded (commit ed60b05),
+and its `signoff run --release` had not ended when this README was written. Make took 224 minutes and ended with status 2.
+Sign-off
 reads the kit's own cell Liberty and SRAM views for `pfm`, and release B's cell Liberty and extraction rules, written
 by scripts/release_b.py, for the other three.
 
@@ -63,18 +66,19 @@ changes that release 1.2 did not take, passed every sign-off check but `record` 
 failed the clock tree check on three macro leads (+0.020 to +0.026 ns).
 
 The power of each level by cell class, at the typical corner on the workload, from sign-off's per-instance figures
-sorted by scripts/power_breakdown.py (mW): run 35 for the released levels, and run 38's seventh trial for `pfm_power`.
+sorted by scripts/power_breakdown.py (mW): run 35 for the released levels, run 38's seventh trial (scratch) and run 39
+(clean checkout, clock tree check failed) for `pfm_power`.
 
-| Class | `pfm` | `pfm_eco` | `pfm_interval` | `pfm_power` (run 38) |
-|---|---|---|---|---|
-| SRAM macros | 30.65 | 30.65 | 30.62 | 30.62 |
-| Clock buffers and inverters | 21.90 | 22.26 | 22.27 | 14.51 |
-| Flops | 15.27 | 15.30 | 15.31 | 15.19 |
-| Signal buffers and inverters | 4.96 | 5.28 | 5.29 | 4.95 |
-| Combinational logic | 1.76 | 1.81 | 1.81 | 1.79 |
-| Hold and delay cells | 0.17 | 0.19 | 0.19 | 0.20 |
-| Clock gates | 0.03 | 0.03 | 0.03 | 0.03 |
-| Total | 74.74 | 75.52 | 75.50 | 67.29 |
+| Class | `pfm` | `pfm_eco` | `pfm_interval` | `pfm_power` (run 38) | `pfm_power` (run 39) |
+|---|---|---|---|---|---|
+| SRAM macros | 30.65 | 30.65 | 30.62 | 30.62 | 30.62 |
+| Clock buffers and inverters | 21.90 | 22.26 | 22.27 | 14.51 | 14.54 |
+| Flops | 15.27 | 15.30 | 15.31 | 15.19 | 15.19 |
+| Signal buffers and inverters | 4.96 | 5.28 | 5.29 | 4.95 | 4.96 |
+| Combinational logic | 1.76 | 1.81 | 1.81 | 1.79 | 1.79 |
+| Hold and delay cells | 0.17 | 0.19 | 0.19 | 0.20 | 0.21 |
+| Clock gates | 0.03 | 0.03 | 0.03 | 0.03 | 0.03 |
+| Total | 74.74 | 75.52 | 75.50 | 67.29 | 67.34 |
 
 ## 2. Status
 
@@ -106,7 +110,7 @@ their behaviour. The following table gives the builds of this release.
 |---|---|---|---|---|
 | Run 38, seventh trial (stages of d78eb8d but SRAM outputs buffered in rounds only), scratch | +0.057/+0.051 ns, one SRAM output at 70.6 fF | round 1 ended +0.035 ns, input kept | FAIL: `electrical` (that output), `record`; 67.29 mW | PASS |
 | Run 38, last trial (launch-only rule, dummy loads first, budget 0.012 ns), scratch | +0.059/+0.059 ns | met at round 1 | 30 checks passed, `record` failed; 67.15 mW | FAIL, three macro leads |
-| Run 39, clean checkout of d78eb8d (release 1.2 build) | +0.023/+0.057 ns, 3 rule misses | 3 leaves sent back, met at round 1, +0.052/+0.071 ns | not ended when this README was written | FAIL, four macro leads +0.025 to +0.027 ns |
+| Run 39, clean checkout of d78eb8d (release 1.2 build) | +0.023/+0.057 ns, 3 rule misses | 3 leaves sent back, met at round 1, +0.052/+0.071 ns | SIGNOFF PASS, 30 checks, 67.34 mW, +0.052/+0.071 ns | FAIL, four macro leads +0.025 to +0.027 ns |
 
 Closed:
 - The specification (doc/plan.rst, with the functional ECO in section 13 and the power recovery in section 14), the
@@ -135,7 +139,7 @@ Open:
   outputs over 58 fF only in its first stage; its rounds route again without looking at them, and the flow's own
   extraction read the net at 63.6 to 64.1 fF without counting a miss. The fix, for the next release of the release B
   and interval rounds, is the step that the power ECO's stages already take in every stage and round: buffer each
-  SRAM output over 58 fF ahead of repair. It is not made, and no later clean build has run. No `--record` or `--release` of `pfm_power` exists.
+  SRAM output over 58 fF ahead of repair. It is not made, and no later clean build has run. `pfm_power` of run 39 passed sign-off but not its own clock tree check.
 - The power ECO's clock: in run 39 and in run 38's last trial the whole `clk` tree came 0.023 ns earlier at the slow
   corner from its first buffer on, on the extraction after the reroute, although the resize's timer had put the mean
   at +0.0136 ns; the macro taps moved earlier than the register mean, and four (run 39) or three (run 38) macro leads
