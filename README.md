@@ -30,8 +30,7 @@ the third of the release B ECO's rounds (run 35 needed two). Its `pfm_power` gav
 the goal of 67.9 mW, with +0.052 ns of setup and +0.071 ns of hold, and passed every own check but the clock tree
 check, which failed on four macro leads (+0.025 to +0.027 ns at the slow corner); its figures are recorded (commit ed60b05),
 and its `signoff run --release` had not ended when this README was written. Make took 224 minutes and ended with status 2.
-Sign-off
-reads the kit's own cell Liberty and SRAM views for `pfm`, and release B's cell Liberty and extraction rules, written
+Sign-off reads the kit's own cell Liberty and SRAM views for `pfm`, and release B's cell Liberty and extraction rules, written
 by scripts/release_b.py, for the other three.
 
 | Target | Specification | `pfm` (installed kit) | `pfm_eco` (release B) | `pfm_interval` (release B) |
@@ -57,7 +56,7 @@ by scripts/release_b.py, for the other three.
 | Sign-off, `--release` | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
 | Own checks | pass | floorplan, clock gates, scan shift, four-state: pass | the same, and the changed share, withdrawn cells, macros, pins and outline: pass | the same against `pfm_eco`, scan shift by the ECO's own chain report: pass |
 
-Level `pfm_power` has so far been signed off only on a copy of run 35's build folder (run 38, runs/38_power_eco.rst).
+Before run 39, level `pfm_power` was signed off on a copy of run 35's build folder (run 38, runs/38_power_eco.rst).
 Its seventh trial, with the stages of commit d78eb8d except that the SRAM outputs were buffered only in the repair
 rounds, passed every own check, the clock tree check included (largest change a macro port's lead, +0.020 ns), and
 gave 67.29 mW with setup +0.057 ns and hold +0.051 ns, but sign-off failed its `electrical` check on one SRAM output
