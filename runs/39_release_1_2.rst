@@ -142,8 +142,14 @@ clone with ``-D build`` naming run 39's folder, as for ``pfm``, and failed:
 the patched copy's design.json names its sources relative to the build
 clone (``build/pfm/interval/source/rtl/pfm_pkg.sv`` not found), so the
 design, bench, coverage, mutants and the checks after them could not run
-there. It was then started in run 39's own clone at commit ed60b05, and had
-not ended when this record was written.
+there. It was then run in run 39's own clone at commit ed60b05, which holds the
+recorded figures::
+
+    SIGNOFF PASS pfm_power: 31 passed; not applicable: rebuilt, levels, faults
+
+The level therefore passes sign-off from a clean checkout; it is not
+released, since its own clock tree check failed and the two levels below it
+failed sign-off.
 
 3. Commands
 ===========

@@ -29,7 +29,7 @@ SIGNOFF PASS (29 checks, then 30 with `--release`), but SIGNOFF FAIL at `pfm_eco
 the third of the release B ECO's rounds (run 35 needed two). Its `pfm_power` gave SIGNOFF PASS (30 checks) at 67.34 mW against
 the goal of 67.9 mW, with +0.052 ns of setup and +0.071 ns of hold, and passed every own check but the clock tree
 check, which failed on four macro leads (+0.025 to +0.027 ns at the slow corner); its figures are recorded (commit ed60b05),
-and its `signoff run --release` had not ended when this README was written. Make took 224 minutes and ended with status 2.
+and `signoff run --release` on it in run 39's clone at that commit gave SIGNOFF PASS, 31 checks. Make took 224 minutes and ended with status 2.
 Sign-off reads the kit's own cell Liberty and SRAM views for `pfm`, and release B's cell Liberty and extraction rules, written
 by scripts/release_b.py, for the other three.
 
