@@ -116,7 +116,9 @@ check failed (runs/38_power_eco.rst). Run 39 is the clean build of the release 1
 39, 39e and 39i give levels ``pfm``, ``pfm_eco`` and ``pfm_interval``, the
 last two failing sign-off's load check on one SRAM output, and row 39p level
 ``pfm_power``, which passed sign-off but failed its own clock tree check on
-four macro leads (runs/39_release_1_2.rst).
+four macro leads (runs/39_release_1_2.rst). Run 40 measured reframe times
+and false locks on the reference model and ran no stage of the flow
+(runs/40_reframe_model.rst).
 
 2. Records
 ==========
@@ -197,6 +199,8 @@ four macro leads (runs/39_release_1_2.rst).
 - 39_release_1_2.rst: the clean build of the release 1.2 candidate, the SRAM
   output that failed the release B and interval levels, and the power ECO on
   it.
+- 40_reframe_model.rst: DS3 and E3 reframe times and DS3 false locks
+  measured on the reference model, in place of the plan's estimates.
 
 The picture layout.png shows the routed layout of level ``pfm_power`` of
 run 38's last trial from its GDS, drawn by ``make layout_image``.
