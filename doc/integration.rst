@@ -263,23 +263,24 @@ by 40.0 ns in ``shift``, with no removal check.
 =========
 
 The two resets are active low, asserted asynchronously and released through a
-two-flop synchronizer inside the block, so the chip may release them at any
-time. Their minimum lengths are given in the following table.
+two-flop synchronizer inside the block, so in function the chip may release
+them at any time. Their minimum lengths are given in the following table.
 
-============= ========== ==============================================
-Reset         Minimum    Clears
-============= ========== ==============================================
-``rst_n``     80 ns      the core's configuration, status, counters and
-                         words in flight, followed by 512 ``clk`` cycles
-                         (4.36 us) of memory clearing after the release
-``reg_rst_n`` 80 ns      the register port only, and monitoring goes on
-============= ========== ==============================================
+============= ================= ==============================================
+Reset         Minimum           Clears
+============= ================= ==============================================
+``rst_n``     80 ns and 9       the core's configuration, status, counters and
+              ``clk`` periods   words in flight, followed by 512 ``clk`` cycles
+                                (4.36 us) of memory clearing after the release
+``reg_rst_n`` 80 ns and 9       the register port only, and monitoring goes on
+              ``clk`` periods
+============= ================= ==============================================
 
 Each reset may be asserted alone, and the other domain keeps running. The
 register port acknowledges no transfer while either side is in reset or the
 core is clearing its memories. In ``test_mode`` the synchronizers are
-bypassed and the reset pins drive the flops directly, so the tester controls
-them during shift.
+bypassed and the reset pins drive the flops directly, so there both resets
+must change only while both clocks are stopped.
 
 7. Scan and test
 ================
@@ -298,10 +299,13 @@ Chains       Clock       Ports                                 Flops
 ============ =========== ===================================== ==============
 
 In function, ``scan_en`` and ``test_mode`` must be held at 0. For shift both
-are 1 and both clocks run at 25 MHz. ``scan_en`` also drives the test enable
-of every clock gate. The nine SRAM macros are not on the chains, and their
-BIST ports are tied inactive inside the block, so memory test is not reachable
-from the block's pins.
+are 1 and both clocks run at 25 MHz. The tester changes ``rst_n`` and
+``reg_rst_n`` only while both clocks are stopped, because the resets then
+reach the flops without a synchronizer and the shift constraints time no
+release. ``scan_en`` also drives the test enable of every clock gate. The
+nine SRAM macros are not on the chains, and their BIST ports are tied
+inactive inside the block, so memory test is not reachable from the block's
+pins.
 
 8. Three instances
 ==================

@@ -44,7 +44,8 @@ Port               Dir   Width Clock       Description
 ``dm_data``        in    32    ``clk``     word, ``dm_data[31]`` received first
 ``dm_chan``        in    6     ``clk``     channel number of the word
 ``dm_valid``       in    1     ``clk``     word present
-``sec_strobe``     in    1     ``clk``     one-second strobe, rising edge counts
+``sec_strobe``     in    1     ``clk``     one-second strobe, rising edges at least 4
+                                           ``clk`` cycles apart
 ``pd_data``        out   32    ``clk``     ``dm_data`` delayed by 6 cycles
 ``pd_chan``        out   6     ``clk``     ``dm_chan`` delayed by 6 cycles
 ``pd_valid``       out   1     ``clk``     ``dm_valid`` delayed by 6 cycles
@@ -88,10 +89,11 @@ Ports                       Budget outside the block
 A word sampled at the end of cycle t appears on ``pd_data``, ``pd_chan`` and
 ``pd_valid`` in cycle t+6. These three outputs are the inputs delayed by
 exactly 6 cycles in every cycle, valid or not, including the cycles of
-initialization. Element i (0 to 31) of a word is ``dm_data[31-i]``, and
-``pd_oh_mask`` bit ``31-i`` marks element i, so mask bit k belongs to
-``pd_data[k]``. ``pd_oh_mask`` and ``pd_frame_start`` are 0 whenever
-``pd_valid`` is 0.
+initialization, except around a core reset. They are 0 during the reset and
+until the first word sampled after the release reaches them (section 6.1).
+Element i (0 to 31) of a word is ``dm_data[31-i]``, and ``pd_oh_mask`` bit
+``31-i`` marks element i, so mask bit k belongs to ``pd_data[k]``.
+``pd_oh_mask`` and ``pd_frame_start`` are 0 whenever ``pd_valid`` is 0.
 
 The mask and frame start of a valid word depend on its channel's mode and
 state, as given in the following table.
@@ -131,6 +133,7 @@ Step Action
      ``rp_wdata`` valid.
 2    The block performs the access and raises ``rp_ack``. For a read,
      ``rp_rdata`` is valid with ``rp_ack`` and held while it is high.
+     For a write, ``rp_rdata`` is 0.
 3    The host drops ``rp_req``.
 4    The block drops ``rp_ack``, and ``rp_rdata`` returns to 0.
 ==== ======================================================================
@@ -139,9 +142,12 @@ The host must keep ``rp_write``, ``rp_addr`` and ``rp_wdata`` unchanged while
 ``rp_req`` is high, and must not raise ``rp_req`` again before ``rp_ack`` is
 low. The access is done in the ``clk`` domain through a level handshake with
 two-flop synchronizers in each direction, so its time is not fixed. The host
-waits for ``rp_ack`` without a timeout shorter than a core reset plus
-initialization (about 5 us). The block acknowledges no transfer while the
-register port is in reset or while the core is in reset or initializing.
+waits for ``rp_ack`` without a timeout shorter than a core reset plus 512
+``clk`` cycles (about 5 us at 117.5 MHz). The block acknowledges no transfer
+while the register port is in reset or while the core is in reset or
+initializing, except a response already taken by the port side (section
+6.1), whose ``rp_ack`` can rise up to 2 ``reg_clk`` cycles after ``rst_n``
+falls.
 
 4.2 Addresses
 -------------
@@ -198,8 +204,9 @@ Value Mode
 
 The status fields are given in the following table. Status reflects the last
 word of the channel that was processed, and is written when that word leaves
-the WRITE stage (4 cycles after it was sampled). A channel that is off, or
-that has had no word since reset, reads 0.
+the WRITE stage (4 cycles after it was sampled). A channel that has had no
+word since reset reads 0, and a channel set to off reads 0 from its next word
+(section 7.5).
 
 ====== ============ ==============================================================
 Bits   Field        Meaning
@@ -247,9 +254,6 @@ domain one cycle after the event state changes, then passes a two-flop
 synchronizer and an output register in ``reg_clk``. It therefore follows the
 event state within one ``clk`` cycle and 3 ``reg_clk`` cycles (56.5 ns), and
 one ``reg_clk`` cycle later when the first synchronizer stage resolves late.
-Revision 1.0 of this document gave 3 ``reg_clk`` cycles alone, which leaves
-out the ``clk`` register. The design was never built that way, and the
-figure is corrected for both revisions.
 
 5.6 Interval event
 ------------------
@@ -297,14 +301,17 @@ counts are flushed, as the Specification and Plan states in section 6.3.
 6.1 Core reset
 --------------
 
-``rst_n`` must be low for at least 80 ns (9 ``clk`` periods). It clears the
-configuration (every channel off), IRQ_ENABLE, status, events and counters,
-and in revision 1.1 GLOBAL_EVENT and GLOBAL_ENABLE,
-and drops the words in the pipeline. ``pd_valid`` is 0 while the core is in
-reset. The internal reset is released two ``clk`` edges after ``rst_n``
-rises, and from then on the outputs again follow the inputs 6 cycles later.
-Words offered before the internal release are not sampled. For 512 ``clk`` cycles after the release the block clears its
-memories, and words pass with zero mask. The register port keeps running.
+``rst_n`` must be low for at least 80 ns and at least 9 ``clk`` periods. It
+clears the configuration (every channel off), IRQ_ENABLE, status, events and
+counters, and in revision 1.1 GLOBAL_EVENT and GLOBAL_ENABLE, and drops the
+words in the pipeline. ``pd_valid`` is 0 while the core is in
+reset. The internal reset is released at the second ``clk`` edge after
+``rst_n`` rises. Words are sampled from the first edge after the internal
+release (the third after ``rst_n`` rises), and from then on the outputs again
+follow the inputs 6 cycles later. For 512 ``clk`` cycles after the release
+the block clears its memories. Words sampled at the first 511 edges after
+the release pass with zero mask, and from the 512th edge on they are
+monitored. The register port keeps running.
 
 The outcome of register transfers around a core reset is given in the
 following table.
@@ -328,10 +335,11 @@ first transfer after the reset ends      performed once the 512-cycle sweep is d
 6.2 Port reset
 --------------
 
-``reg_rst_n`` must be low for at least 80 ns (5 ``reg_clk`` periods). While
-it is low, ``rp_ack``, ``rp_rdata`` and ``irq`` are 0 and no transfer is
-acknowledged. Monitoring, configuration, status, events and counters go on
-unchanged.
+``reg_rst_n`` must be low for at least 80 ns and at least 9 ``clk`` periods,
+so that an access that the reset abandons has ended in the core before the
+port can raise the next request. While it is low, ``rp_ack``, ``rp_rdata``
+and ``irq`` are 0 and no transfer is acknowledged. Monitoring, configuration,
+status, events and counters go on unchanged.
 
 The outcome of register transfers around a port reset is given in the
 following table.
@@ -424,9 +432,10 @@ the old mode that were not yet flushed are dropped. Counts already flushed
 stay in the counter sets, so the second in which the mode changes holds
 counts of both modes. Status and events show the change at the first word of
 the channel in the new mode, and a channel set to off reads status 0 from its
-next word. Writing the mode that is already set has no effect. A DS3 channel
-that is hunting keeps its hunt states across a change between M23 and C-bit,
-which can only shorten its reframe.
+next word. Writing the mode that is already set has no effect. A change that
+is written back before the channel's next word enters ADDR has no effect. A
+DS3 channel that is hunting keeps its hunt states across a change between M23
+and C-bit, which can only shorten its reframe.
 
 7.6 Channels at or above CHANNELS
 ---------------------------------

@@ -235,6 +235,9 @@ in block k = ((``pos`` + o) mod 680) div 85.
   plus 32, mod 4760, and the channel is in frame. Otherwise, when the count
   reaches 10, the candidate is rejected.
 
+The rejecting word selects no new candidate, and the channel's next word hunts
+from h.
+
 The count condition is needed because the history starts at 000. Without it
 the first two M-candidate bits alone could read 010. A true F phase that
 enters CONFIRM just before X2 with X2 = 1 and P1 = 0, or just before P2 with
@@ -269,47 +272,50 @@ status. Accumulated errors are kept and flushed (section 6.1).
 3.7 Reframe time on random payload
 ----------------------------------
 
-The time from loss of frame to the return to frame on random payload is
-estimated below in line bits (44.736 Mbit/s, so 1,000 bits is 22.4 us). The
-estimate has not been measured in simulation. After loss of frame all phase
-states are 0, because the in-frame words wrote the reset state.
+The time to frame on random payload was measured on the reference model in
+run 40. It is counted in line bits (44.736 Mbit/s, so 1,000 bits is 22.4 us)
+from the channel's first word in HUNT to the word that takes it into frame at
+the true alignment, false locks included. Each of four runs, two in M23 and
+two in C-bit mode, made 250 hunts from the reset context and 1,000 reframes
+after a loss of frame forced by three wrong F bits after 150 to 450 words in
+frame. The results are given in the following table as the range over the
+four runs.
 
-1. The true F phase is seen once every 170 bits and is qualified after 4 to 7
-   of its bits, on average 5.5 x 170 = 935 bits.
-2. A payload phase is an independent random bit stream. In the automaton's
-   stationary distribution it is qualified (states 4 to 7) with probability
-   8/128 + 4/128 + 2/128 + 1/128 = 15/128, about 0.12. The pointer meets on
-   average half the circle, 85 phases, before the true phase, so about
-   85 x 0.12 = 10 false candidates. Each is rejected at its first wrong F bit,
-   on average after 2 F bits (340 bits), and the sweep continues once a word
-   covers the pointer again, on average after about 85 bits. The false
-   candidates cost about 10 x 425 = 4,250 bits.
-3. The true candidate locks at the first M3 that is at least its third
-   M-candidate bit. CONFIRM starts at a random point of the M-frame, so the
-   first M-candidate bit follows on average 340 bits later and is equally
-   likely to be any of the seven. When it is X1 to M1, the lock comes 6 to 2
-   M-candidate bits later at the same M-frame's M3. When it is M2 or M3, the
-   lock waits for the next M-frame's M3, 8 or 7 M-candidate bits later. The
-   seven cases average 5 more M-candidate bits, so the wait is on average
-   340 + 5 x 680 = 3,740 bits.
+=================== ================ ================= ========= ==============
+Hunt                Mean (bits)      95% within (bits) Longest   Rejected
+                                                       (bits)    candidates
+=================== ================ ================= ========= ==============
+from reset context  9,204 to 9,754   15,552 to 16,544  28,576    9.8 to 10.8
+after loss of frame 12,787 to 13,129 17,920 to 17,952  32,224    16.5 to 17.2
+=================== ================ ================= ========= ==============
 
-The sum is 935 + 4,250 + 3,740 = 8,925 bits, about 1.9 M-frames or 0.20 ms.
+The true F phase is qualified after 4 to 7 of its F bits (680 to 1,190 bits),
+and its candidate locks at the first M3 that is at least its third
+M-candidate bit, at most 8 M-candidate bits after its first. The rest is the
+false candidates that the sweep meets first. The difference between the two
+rows, about 3,450 bits for 6.6 more rejected candidates, puts the cost of one
+at about 520 bits. After loss of frame all phase states are 0, because the
+in-frame words wrote the reset state, and the pointer starts at the phase s of
+the detecting word, at most 31 phases before the true F phase. The sweep
+passes the true phase before it is qualified, so it meets the false
+candidates of nearly the whole circle, where a hunt from the reset context
+meets those of half of it on average.
 
-False locks are rare enough to leave out of this sum. The true phase of a
-valid signal locks only at M3 (section 3.5). A false candidate must pass
-every F bit up to its third M-candidate bit, at least 8 and on average about
-10 of them, and then read 010, which happens about once in 6,000 false
-candidates, or less than 0.002 times per reframe. An errored X or P bit
-during CONFIRM can still give a false 010. A false lock is taken out of frame
-again, by the F-bit criterion within about 6 F bits (about 1,000 bits) or by
-the M-bit criterion within about 2 M-frames (9,520 bits), and the hunt starts
-over. While it lasts, the channel reports in frame, marks a wrong mask or
-frame start, and counts the errors that the wrong alignment produces.
+False locks were 23 of the 5,023 locks of the four runs (0.005 per lock). The
+true phase of a valid signal locks only at M3 (section 3.5), so a false lock
+is a payload phase that passed every F bit up to its third M-candidate bit
+and then read 010. An errored X or P bit during CONFIRM can still give a
+false 010. Each false lock of run 40 was taken out of frame again within 416
+to 2,464 bits, which is before any M3 is judged, so by the F-bit criterion,
+and the hunt started over. While it lasts, the channel reports in frame,
+marks a wrong mask or frame start, and counts the errors that the wrong
+alignment produces.
 
 4. DS3 path checks
 ==================
 
-The path checks run only while the channel is in frame. Each check is listed
+The path checks run only while the channel is in frame. The checks start with
+the word after the one that takes the channel into frame. Each check is listed
 with the overhead bits that it reads.
 
 P parity
@@ -405,10 +411,13 @@ adds 1 to counter 0. Four errored FAs in a row take the channel out of frame
 (back to HUNT), and a correct FA clears the run. RDI status clears on loss of
 frame. The word that detects it still carries its mask and frame start.
 
-Reframing takes on average half a frame to reach the true FA and one frame to
-confirm it, about 1.5 frames (0.19 ms). A false FA1/FA2 pattern in random
-payload (probability 2^-16 at each of about 2,150 positions, 0.03 per search)
-costs one frame more.
+After an FA loss of frame the channel returns to frame 2 frames (0.25 ms)
+after the word that detects the loss, because the true FA lies a whole frame
+after that word and is confirmed one frame later. A false FA1/FA2 pattern in
+the payload, found first, costs one frame more. In run 40 on the reference
+model, 151 of 2,000 reframes on random payload took one or two frames more,
+each after a rejected candidate, for a mean of 2.08 frames. Hunts from the
+reset context took 1.52 frames on average.
 
 5.4 Path checks
 ---------------
@@ -443,7 +452,8 @@ AIS
 Errors first accumulate in the context, in acc0 (6 bits), acc1 (4 bits), acc2
 (2 bits) and acc3 (2 bits), each saturating at its maximum (63, 15, 3 and 3).
 ``flush_pending`` is set at the end of every frame (DS3 bit 4759, E3 bit 4295)
-and on loss of frame, when any accumulator is nonzero.
+and on loss of frame, when any accumulator is nonzero, judged after the word's
+own errors are added.
 
 A word whose new context has ``flush_pending`` set, and which finds the counter
 port free in UPDATE, issues a flush of its accumulators, and its context is
@@ -539,11 +549,13 @@ is lost.
 asynchronously and released through a two-flop reset synchronizer
 (``pfm_reset_sync``) in their own clock domain. In ``test_mode`` the
 synchronizer is bypassed and the port drives the reset directly. Each must be
-held low for at least 80 ns, which is 5 periods of ``reg_clk`` and 9 of
-``clk``. Every flop clears as soon as its reset is asserted, and the length
-makes sure that the clock-gate latches and macro controls of the domain see
-several edges under reset, while the other domain learns of the reset from
-flags that stay set much longer (section 7.3).
+held low for at least 80 ns and at least 9 periods of ``clk``. Every flop
+clears as soon as its reset is asserted, and the length makes sure that the
+clock-gate latches and macro controls of the domain see several edges under
+reset, while the other domain learns of the reset from flags that stay set
+much longer (section 7.3). For ``reg_rst_n`` the ``clk`` periods also let an
+access that the reset abandons end in the core before the port raises its
+next request, which the late response would otherwise answer.
 
 7.2 Memory-clearing sweep
 -------------------------
