@@ -81,7 +81,7 @@ sorted by scripts/power_breakdown.py (mW): run 35 for the released levels, run 3
 
 ## 2. Status
 
-Release 1.2 is not signed off. Its candidate is commit d78eb8d, the power ECO's stages; run 39's `make signoff` of
+Release 1.2 is not signed off, and its work is deferred. Its candidate is commit d78eb8d, the power ECO's stages; run 39's `make signoff` of
 the four levels from a clean checkout of it failed `pfm_eco` and `pfm_interval` on one SRAM output's load (64.14 fF,
 at most 64), a limit of release 1.1.1's ECO rounds that this build met and run 35 did not, and its `pfm_power` failed
 the clock tree check on four macro leads. The released levels therefore stay those of release 1.1.1 (run 35). The
@@ -112,8 +112,8 @@ their behaviour. The following table gives the builds of this release.
 | Run 39, clean checkout of d78eb8d (release 1.2 build) | +0.023/+0.057 ns, 3 rule misses | 3 leaves sent back, met at round 1, +0.052/+0.071 ns | SIGNOFF PASS, 30 checks, 67.34 mW, +0.052/+0.071 ns | FAIL, four macro leads +0.025 to +0.027 ns |
 
 Closed:
-- The specification (doc/plan.rst, with the functional ECO in section 13 and the power recovery in section 14), the
-  interface with both revisions (doc/interface.rst), the integration notes (doc/integration.rst, with release 1.2's
+- The specification (doc/plan.rst, with the functional ECO in section 13 and the power recovery in section 14, and
+  the reframe times and false locks measured on the reference model in run 40), the interface with both revisions (doc/interface.rst), the integration notes (doc/integration.rst, with release 1.2's
   views, insertion delays and power in section 11) and the review table with the rows of the closure and ECO review
   (C1 to C5), of the release 1.1 review (I1 to I7) and of the release 1.2 review (P1 to P6).
 - The reference model (model/), the ten generated cases in tests/cases/, and the RTL of every unit at full size.
@@ -219,7 +219,7 @@ The following tools must be on the PATH, with the IHP SG13G2 PDK under `$PDK_ROO
 Stages run on `THREADS` threads (7 unless set on make's command line), at which runs 26, 27, 31, 33, 34b, 35, 38 and
 39 ran.
 Two clean builds at that count are identical up to the detailed route and part in the first timing ECO round
-(runs/34_eco_exit_rule.rst, section 6). `make -j3 -k signoff` took 146 minutes for three levels in run 35; run 39, for four, had not ended when this README was written. Icarus 13 cannot compile the RTL's SystemVerilog, so the four-state check
+(runs/34_eco_exit_rule.rst, section 6). `make -j3 -k signoff` took 146 minutes for three levels in run 35 and 224 minutes for four in run 39. Icarus 13 cannot compile the RTL's SystemVerilog, so the four-state check
 simulates the routed netlist with cell models taken from the Liberty.
 
 ## 5. Testing
