@@ -83,6 +83,10 @@ Run    Stage reached        WNS (ns)      TNS (ns)       Hold (ns)   Overflow  D
 39e    ECO sign-off, FAIL   +0.055        0              +0.054      0         0       1,652,253
 39i    interval, FAIL       +0.046        0              +0.054      0         0       1,652,690
 39p    power sign-off       +0.052        0              +0.071      0         0       1,620,566
+41     sign-off             +0.038        0              +0.044      0         0       1,649,864
+41e    ECO sign-off         +0.083        0              +0.054      0         0       1,652,279
+41i    interval sign-off    +0.059        0              +0.055      0         0       1,652,716
+41p    power sign-off       +0.016        0              +0.055      0         0       1,620,294
 =====  ===================  ============  =============  ==========  ========  ======  ===============
 
 DRC is not counted before routing. Run 25 is the clean rebuild of run 24's flow
@@ -118,7 +122,11 @@ last two failing sign-off's load check on one SRAM output, and row 39p level
 ``pfm_power``, which passed sign-off but failed its own clock tree check on
 four macro leads (runs/39_release_1_2.rst). Run 40 measured reframe times
 and false locks on the reference model and ran no stage of the flow
-(runs/40_reframe_model.rst).
+(runs/40_reframe_model.rst). Run 41 is run 39's command again from a clean
+checkout of the same sources on a replaced machine: rows 41, 41e and 41i
+passed sign-off and their own checks, and row 41p passed sign-off but not
+its own clock tree check, after repair rounds that did not reach the exit
+margins (runs/41_clean_build.rst).
 
 2. Records
 ==========
@@ -201,6 +209,9 @@ and false locks on the reference model and ran no stage of the flow
   it.
 - 40_reframe_model.rst: DS3 and E3 reframe times and DS3 false locks
   measured on the reference model, in place of the plan's estimates.
+- 41_clean_build.rst: the four levels built again from one clean checkout,
+  the three released levels passing, and the power ECO's rounds and clock
+  tree check failing.
 
 The picture layout.png shows the routed layout of level ``pfm_power`` of
 run 38's last trial from its GDS, drawn by ``make layout_image``.

@@ -30,6 +30,12 @@ the third of the release B ECO's rounds (run 35 needed two). Its `pfm_power` gav
 the goal of 67.9 mW, with +0.052 ns of setup and +0.071 ns of hold, and passed every own check but the clock tree
 check, which failed on four macro leads (+0.025 to +0.027 ns at the slow corner); its figures are recorded (commit ed60b05),
 and `signoff run --release` on it in run 39's clone at that commit gave SIGNOFF PASS, 31 checks. Make took 224 minutes and ended with status 2.
+Run 41 ran the same command from a clean checkout of commit 170eac3, whose stage inputs are those of d78eb8d, on a replaced
+machine (runs/41_clean_build.rst). It gave SIGNOFF PASS with every own check passed at `pfm` (+0.038/+0.044 ns),
+`pfm_eco` (+0.083/+0.054 ns) and `pfm_interval` (+0.059/+0.055 ns), the frozen design parting from run 35's in its
+first timing ECO stage as two clean builds can, and no SRAM output over its load. Its `pfm_power` gave SIGNOFF PASS at
+67.25 mW with +0.016 ns of setup, but its repair rounds did not reach the exit margins and its clock tree check failed
+(clk mean -0.032 ns, four leads of two hunt macros +0.020 to +0.023 ns at the slow corner). Its figures were not recorded.
 Sign-off reads the kit's own cell Liberty and SRAM views for `pfm`, and release B's cell Liberty and extraction rules, written
 by scripts/release_b.py, for the other three.
 
@@ -110,6 +116,7 @@ their behaviour. The following table gives the builds of this release.
 | Run 38, seventh trial (stages of d78eb8d but SRAM outputs buffered in rounds only), scratch | +0.057/+0.051 ns, one SRAM output at 70.6 fF | round 1 ended +0.035 ns, input kept | FAIL: `electrical` (that output), `record`; 67.29 mW | PASS |
 | Run 38, last trial (launch-only rule, dummy loads first, budget 0.012 ns), scratch | +0.059/+0.059 ns | met at round 1 | 30 checks passed, `record` failed; 67.15 mW | FAIL, three macro leads |
 | Run 39, clean checkout of d78eb8d (release 1.2 build) | +0.023/+0.057 ns, 3 rule misses | 3 leaves sent back, met at round 1, +0.052/+0.071 ns | SIGNOFF PASS, 30 checks, 67.34 mW, +0.052/+0.071 ns | FAIL, four macro leads +0.025 to +0.027 ns |
+| Run 41, clean checkout of 170eac3 (same stage inputs), replaced machine | +0.016/+0.055 ns, 3 rule misses | 3 leaves sent back, +0.006 then -0.052 ns, input kept | SIGNOFF PASS, 30 checks, 67.25 mW, +0.016/+0.055 ns | FAIL, clk mean -0.032 ns and four macro leads +0.020 to +0.023 ns |
 
 Closed:
 - The specification (doc/plan.rst, with the functional ECO in section 13 and the power recovery in section 14, and
@@ -138,9 +145,11 @@ Open:
   outputs over 58 fF only in its first stage; its rounds route again without looking at them, and the flow's own
   extraction read the net at 63.6 to 64.1 fF without counting a miss. The fix, for the next release of the release B
   and interval rounds, is the step that the power ECO's stages already take in every stage and round: buffer each
-  SRAM output over 58 fF ahead of repair. It is not made, and no later clean build has run. `pfm_power` of run 39 passed sign-off but not its own clock tree check.
+  SRAM output over 58 fF ahead of repair. It is not made. Run 41, a later clean build of the same stages, left no SRAM
+  output over its load, so whether the limit is met depends on the build. `pfm_power` of runs 39
+  and 41 passed sign-off but not its own clock tree check.
 - The power ECO's clock: in run 39 and in run 38's last trial the whole `clk` tree came 0.023 ns earlier at the slow
-  corner from its first buffer on, on the extraction after the reroute, although the resize's timer had put the mean
+  corner from its first buffer on (run 41: 0.038 ns, with the port net's extraction 13.7 fF lower), on the extraction after the reroute, although the resize's timer had put the mean
   at +0.0136 ns; the macro taps moved earlier than the register mean, and four (run 39) or three (run 38) macro leads
   moved by more than 0.02 ns, so the clock tree check failed. Run 38's seventh trial did not show it. The tree's
   0.023 ns is the `clk` port's net: its extracted capacitance fell from 0.1817 to 0.1729 pF on the same route
@@ -216,10 +225,10 @@ The following tools must be on the PATH, with the IHP SG13G2 PDK under `$PDK_ROO
 | KLayout | GDS and the layout picture |
 | GNU make, patch, Python 3 with NumPy | flow, patched copy, checks, model and the wire fit |
 
-Stages run on `THREADS` threads (7 unless set on make's command line), at which runs 26, 27, 31, 33, 34b, 35, 38 and
-39 ran.
+Stages run on `THREADS` threads (7 unless set on make's command line), at which runs 26, 27, 31, 33, 34b, 35, 38, 39
+and 41 ran.
 Two clean builds at that count are identical up to the detailed route and part in the first timing ECO round
-(runs/34_eco_exit_rule.rst, section 6). `make -j3 -k signoff` took 146 minutes for three levels in run 35 and 224 minutes for four in run 39. Icarus 13 cannot compile the RTL's SystemVerilog, so the four-state check
+(runs/34_eco_exit_rule.rst, section 6). `make -j3 -k signoff` took 146 minutes for three levels in run 35, and 224 and 198 minutes for four in runs 39 and 41. Icarus 13 cannot compile the RTL's SystemVerilog, so the four-state check
 simulates the routed netlist with cell models taken from the Liberty.
 
 ## 5. Testing
