@@ -173,26 +173,34 @@ ci:
 	if [ -n "$$failed" ]; then echo "ci: FAIL in$$failed"; exit 1; fi; \
 	echo "ci: PASS"
 
-# The three levels are built and judged in one run: the frozen design on
-# the installed kit, its release B ECO, and the interval interrupt ECO on
-# top of that (signoff_interval in flow/interval.mk). Each level's checks
+# The four levels are built and judged in one run: the frozen design on
+# the installed kit, its release B ECO, the interval interrupt ECO on top of
+# that (signoff_interval in flow/interval.mk) and the power ECO on top of
+# that one (signoff_power in flow/power.mk). Each level's checks
 # all run even after one fails, and the level fails if any did. With -j2 -k
-# a level's sign-off runs while the next ECO is built.
+# a level's sign-off runs while the next ECO is built. The antenna check on
+# the GDS takes half an hour or more, so it runs beside the level's others.
 .PHONY: signoff_frozen signoff_eco
 signoff: signoff_frozen signoff_eco signoff_interval signoff_power
 
 signoff_frozen: $$(FINAL_GDS) $(PLACED_RPT) $$(VIEW_FILES)
 	@failed=""; \
+	mkdir -p $(BUILD)/checks; \
+	$(MAKE) --no-print-directory gds_antennas > $(BUILD)/checks/gds_antennas.log 2>&1 & antennas=$$!; \
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(DETAIL_DB) || failed="$$failed floorplan"; \
 	$(OPENROAD) -python -exit scripts/clock_gates.py $(FINAL_DB) || failed="$$failed clock_gates"; \
 	$(MAKE) --no-print-directory scan_shift || failed="$$failed scan_shift"; \
 	$(MAKE) --no-print-directory four_state || failed="$$failed four_state"; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	wait $$antennas || failed="$$failed gds_antennas"; \
+	grep "^gds_antennas:" $(BUILD)/checks/gds_antennas.log; \
 	if [ -n "$$failed" ]; then echo "signoff_frozen: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff_frozen: own checks passed"
 
 signoff_eco: $$(ECO_GDS) $$(ECO_VIEW_FILES)
 	@failed=""; \
+	mkdir -p $(BUILD)/checks_eco; \
+	$(MAKE) --no-print-directory gds_antennas GDS_ANTENNA_GDS=$(ECO_GDS) CHECKS=$(BUILD)/checks_eco > $(BUILD)/checks_eco/gds_antennas.log 2>&1 & antennas=$$!; \
 	$(MAKE) --no-print-directory eco_checks || failed="$$failed eco_checks"; \
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(ECO_FINAL_DB) || failed="$$failed floorplan"; \
 	$(OPENROAD) -python -exit scripts/clock_gates.py $(ECO_FINAL_DB) || failed="$$failed clock_gates"; \
@@ -201,6 +209,8 @@ signoff_eco: $$(ECO_GDS) $$(ECO_VIEW_FILES)
 	$(MAKE) --no-print-directory four_state FOUR_STATE_DB=$(ECO_FINAL_DB) CHECKS=$(BUILD)/checks_eco \
 	  || failed="$$failed four_state"; \
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	wait $$antennas || failed="$$failed gds_antennas"; \
+	grep "^gds_antennas:" $(BUILD)/checks_eco/gds_antennas.log; \
 	if [ -n "$$failed" ]; then echo "signoff_eco: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff_eco: own checks passed"
 

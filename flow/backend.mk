@@ -60,7 +60,8 @@ views:        $(VIEW_FILES)
 INPUTS_cts          = $(DETAIL_DB) $(SDC) flow/common.tcl $(LAYER_RC) flow/corners.tcl flow/cts.tcl \
                       flow/buffer_chains.tcl flow/slew_target.tcl
 INPUTS_global_route = $(CTS_DB) $(SDC) flow/common.tcl $(LAYER_RC) flow/corners.tcl flow/route_layers.tcl \
-                      flow/route_checks.tcl flow/global_route.tcl flow/buffer_chains.tcl flow/slew_target.tcl
+                      flow/route_checks.tcl flow/global_route.tcl flow/buffer_chains.tcl flow/slew_target.tcl \
+                      flow/eco_steps.tcl
 INPUTS_detail_route = $(GROUTE_DB) $(SDC) flow/common.tcl $(LAYER_RC) flow/corners.tcl flow/route_layers.tcl \
                       flow/route_detail.tcl flow/extract.tcl flow/detail_route.tcl
 INPUTS_timing_eco   = $(DROUTE_DB) $(SDC) flow/common.tcl $(LAYER_RC) flow/corners.tcl flow/route_layers.tcl \

@@ -119,3 +119,36 @@ scan_shift:
 	  if [ $$status -eq 124 ]; then echo "scan_shift: FAIL simulation timed out"; exit 1; fi; \
 	  if [ $$status -ne 0 ]; then tail -5 $(SHIFT_DIR)/sim.log; echo "scan_shift: FAIL vvp exit $$status"; exit 1; fi; \
 	  grep -q "^scan_shift: PASS" $(SHIFT_DIR)/sim.log || { echo "scan_shift: FAIL no PASS line"; exit 1; }
+
+# ---------------------------------------------------------------- antennas on the GDS
+# Sign-off's antenna check sees a macro only through its LEF, and the kit's
+# deck counts a net as protected by any diffusion on it, even one that only a
+# higher metal joins. The copy of the deck written here counts a driver or a
+# diode only from the metal that joins it, and reads the SRAMs' own wire and
+# gates from the GDS. Each of its three changes must take, or the check fails.
+GDS_ANTENNA_GDS   ?= $(BUILD)/final.gds
+GDS_ANTENNA_DIR    = $(CHECKS)/gds_antennas
+GDS_ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+GDS_ANTENNA_TIMEOUT := 5400
+
+.PHONY: gds_antennas
+
+gds_antennas:
+	@$(call need_tool,$(KLAYOUT),gds_antennas)
+	@$(call need_file,$(GDS_ANTENNA_GDS) $(GDS_ANTENNA_DECKS)/antenna.drc,gds_antennas)
+	@mkdir -p $(GDS_ANTENNA_DIR)
+	@rm -f $(GDS_ANTENNA_DIR)/strict.drc $(GDS_ANTENNA_DIR)/antenna.lyrdb $(GDS_ANTENNA_DIR)/klayout.log
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(GDS_ANTENNA_DECKS)'|" \
+	  $(GDS_ANTENNA_DECKS)/antenna.drc > $(GDS_ANTENNA_DIR)/strict.drc
+	@grep -q "put('has_diode', 0)" $(GDS_ANTENNA_DIR)/strict.drc \
+	  && grep -q '{ "d" => diode, var =>' $(GDS_ANTENNA_DIR)/strict.drc \
+	  && grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $(GDS_ANTENNA_DIR)/strict.drc \
+	  || { echo "gds_antennas: FAIL the kit's deck no longer takes the changes"; exit 1; }
+	@echo "gds_antennas: $(GDS_ANTENNA_GDS)"
+	@timeout $(GDS_ANTENNA_TIMEOUT) $(KLAYOUT) -b -r $(GDS_ANTENNA_DIR)/strict.drc \
+	  -rd input=$(abspath $(GDS_ANTENNA_GDS)) -rd topcell=$(TOP) -rd report=$(abspath $(GDS_ANTENNA_DIR))/antenna.lyrdb \
+	  > $(GDS_ANTENNA_DIR)/klayout.log 2>&1; \
+	  status=$$?; if [ $$status -ne 0 ]; then tail -5 $(GDS_ANTENNA_DIR)/klayout.log; \
+	  echo "gds_antennas: FAIL klayout exit $$status"; exit 1; fi
+	@$(PYTHON) scripts/gds_antennas.py $(GDS_ANTENNA_DIR)/antenna.lyrdb

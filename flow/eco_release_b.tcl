@@ -107,6 +107,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco_release_b: $index SRAM outputs buffered"
 advance_launch_clocks eco_release_b $early
+protect_sram_pins eco_release_b
 legalize_changed $masters
 
 # ---------------------------------------------------------------- reroute of the changed nets

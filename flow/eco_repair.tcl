@@ -126,6 +126,7 @@ puts "$round: $index SRAM inputs buffered"
 if {$skew} {
   advance_launch_clocks $round $early
 }
+protect_sram_pins $round
 legalize_changed $masters
 
 # ---------------------------------------------------------------- reroute of the changed nets

@@ -100,6 +100,7 @@ foreach inst [$block getInsts] {
 }
 puts "$round: $index SRAM inputs buffered"
 advance_launch_clocks $round $early
+protect_sram_pins $round
 legalize_changed $masters
 
 # ---------------------------------------------------------------- reroute of the changed nets

@@ -160,3 +160,95 @@ proc refresh_diode_routes {label} {
   set overflow [route_checked $label -end_incremental]
   puts "$label: $count diode pins connected again, overflow $overflow"
 }
+
+# ---------------------------------------------------------------- diodes at the SRAM pins
+# check_antennas leaves out the wire and gates inside an SRAM, whose own
+# ratio at an input reaches 82 against the limit of 200 (the LEFs'
+# ANTENNAMAXAREACAR, A_ADDR[7] of the two-port macros). Every SRAM input that
+# logic drives therefore keeps a diode within 40 um of its pin, and every
+# gate that an SRAM output drives keeps one within 40 um of its input. A
+# repair that moves such a pin to a new net gives that net its own diode. A
+# tied input has its tie cell beside the pin.
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc diode_beside {iterm net reach} {
+  lassign [pin_center $iterm] pin_x pin_y
+  foreach other [$net getITerms] {
+    set master [[$other getInst] getMaster]
+    if {[string match sg13g2_tie* [$master getName]]} {
+      return 1
+    }
+    if {[$master getName] ne "sg13g2_antennanp"} continue
+    lassign [[$other getInst] getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) <= $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Each SRAM input on a net, and each gate input that an SRAM output drives.
+proc sram_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[$iterm isInputSignal]} {
+        lappend pins $iterm
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          set master [[$load getInst] getMaster]
+          if {[$load isInputSignal] && ![$master isBlock] && [$master getName] ne "sg13g2_antennanp"} {
+            lappend pins $load
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc protect_sram_pins {label} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set reach [ord::microns_to_dbu 40]
+  set pins [sram_pins]
+  set added 0
+  set index 0
+  foreach iterm $pins {
+    set net [$iterm getNet]
+    if {[diode_beside $iterm $net $reach]} continue
+    while {[$block findInst ${label}_sram_diode_$index] ne "NULL"} {
+      incr index
+    }
+    set cell [odb::dbInst_create $block $diode ${label}_sram_diode_$index]
+    if {$cell eq "NULL"} {
+      error "$label: diode ${label}_sram_diode_$index was not created"
+    }
+    $cell setLocation {*}[pin_center $iterm]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    incr added
+  }
+  global_connect
+  puts "$label: [llength $pins] SRAM pins and their loads, $added diodes added"
+  return $added
+}
+
+# Pins left without a diode within reach once legalization moved them.
+proc report_sram_diodes {label} {
+  set reach [ord::microns_to_dbu 40]
+  set pins [sram_pins]
+  set bare 0
+  foreach iterm $pins {
+    if {![diode_beside $iterm [$iterm getNet] $reach]} {
+      incr bare
+    }
+  }
+  puts "$label: $bare of [llength $pins] SRAM pins and their loads without a diode or tie cell within 40 um"
+}

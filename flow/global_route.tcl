@@ -5,6 +5,7 @@
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/route_checks.tcl
 source $::env(FLOW_DIR)/buffer_chains.tcl
+source $::env(FLOW_DIR)/eco_steps.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -101,6 +102,15 @@ if {$overflow > 0} {
 }
 
 # ---------------------------------------------------------------- antennas
+# The SRAM inputs take their diodes after the last timing repair, which would
+# otherwise move a buffered pin away from its diode.
+global_route -start_incremental
+protect_sram_pins global_route
+detailed_placement
+set overflow [route_checked sram_diodes -end_incremental]
+require_no_overflow sram_diodes $overflow
+report_sram_diodes global_route
+
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $report_dir/antenna_global_route.rpt

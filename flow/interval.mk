@@ -120,6 +120,8 @@ interval_checks_test: interval_eco_defined $$(INTERVAL_FINAL_DB)
 # lengthens a core chain by its two flops.
 signoff_interval: interval_eco_defined $$(INTERVAL_GDS) $$(INTERVAL_VIEW_FILES) $(INTERVAL_SYNTH_V)
 	@failed=""; \
+	mkdir -p $(INTERVAL_DIR)/checks; \
+	$(MAKE) --no-print-directory gds_antennas GDS_ANTENNA_GDS=$(INTERVAL_GDS) CHECKS=$(INTERVAL_DIR)/checks > $(INTERVAL_DIR)/checks/gds_antennas.log 2>&1 & antennas=$$!; \
 	$(MAKE) --no-print-directory interval_checks || failed="$$failed interval_checks"; \
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(INTERVAL_FINAL_DB) || failed="$$failed floorplan"; \
 	$(OPENROAD) -python -exit scripts/clock_gates.py $(INTERVAL_FINAL_DB) || failed="$$failed clock_gates"; \
@@ -128,5 +130,7 @@ signoff_interval: interval_eco_defined $$(INTERVAL_GDS) $$(INTERVAL_VIEW_FILES) 
 	$(MAKE) --no-print-directory four_state FOUR_STATE_DB=$(INTERVAL_FINAL_DB) CHECKS=$(INTERVAL_DIR)/checks \
 	  || failed="$$failed four_state"; \
 	$(SIGNOFF) run signoff/$(DESIGN)_interval.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	wait $$antennas || failed="$$failed gds_antennas"; \
+	grep "^gds_antennas:" $(INTERVAL_DIR)/checks/gds_antennas.log; \
 	if [ -n "$$failed" ]; then echo "signoff_interval: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff_interval: own checks passed"

@@ -374,6 +374,7 @@ set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
 puts "interval_eco: $added cells added"
 
 # ---------------------------------------------------------------- placement and global route
+protect_sram_pins interval_change
 legalize_changed $masters
 destroy_wires interval_change [changed_nets $before]
 set overflow [route_checked interval_change -end_incremental]
@@ -442,6 +443,7 @@ if {[llength $late] > 0} {
     [$flop findITerm CLK] connect $delayed
     incr index
   }
+  protect_sram_pins interval_clock_delay
   legalize_changed $masters
   destroy_wires interval_clock_delay [changed_nets $before_delay]
   set overflow [route_checked interval_clock_delay -end_incremental]

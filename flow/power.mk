@@ -130,6 +130,8 @@ power_checks_test: $$(POWER_FINAL_DB)
 # The scan shift check reads the ECO's own chain report.
 signoff_power: $$(POWER_GDS) $$(POWER_VIEW_FILES) $(INTERVAL_SYNTH_V)
 	@failed=""; \
+	mkdir -p $(POWER_DIR)/checks; \
+	$(MAKE) --no-print-directory gds_antennas GDS_ANTENNA_GDS=$(POWER_GDS) CHECKS=$(POWER_DIR)/checks > $(POWER_DIR)/checks/gds_antennas.log 2>&1 & antennas=$$!; \
 	$(MAKE) --no-print-directory power_checks || failed="$$failed power_checks"; \
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(POWER_FINAL_DB) || failed="$$failed floorplan"; \
 	$(OPENROAD) -python -exit scripts/clock_gates.py $(POWER_FINAL_DB) || failed="$$failed clock_gates"; \
@@ -138,5 +140,7 @@ signoff_power: $$(POWER_GDS) $$(POWER_VIEW_FILES) $(INTERVAL_SYNTH_V)
 	$(MAKE) --no-print-directory four_state FOUR_STATE_DB=$(POWER_FINAL_DB) CHECKS=$(POWER_DIR)/checks \
 	  || failed="$$failed four_state"; \
 	$(SIGNOFF) run signoff/$(DESIGN)_power.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	wait $$antennas || failed="$$failed gds_antennas"; \
+	grep "^gds_antennas:" $(POWER_DIR)/checks/gds_antennas.log; \
 	if [ -n "$$failed" ]; then echo "signoff_power: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff_power: own checks passed"

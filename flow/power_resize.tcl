@@ -64,6 +64,7 @@ start_incremental power_resize
 buffer_sram_outputs power_resize
 repair_to_margins
 buffer_sram_inputs power_resize
+protect_sram_pins power_resize
 legalize_changed $masters
 destroy_wires power_resize [changed_nets $before]
 puts "power_resize: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added"

@@ -64,6 +64,7 @@ report_slack $round undone
 buffer_sram_outputs $round
 repair_to_margins
 buffer_sram_inputs $round
+protect_sram_pins $round
 legalize_changed $masters
 
 # ---------------------------------------------------------------- reroute of the changed nets

@@ -54,6 +54,7 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------- repair
 global_route -start_incremental
 repair_routed
+protect_sram_pins timing_eco
 legalize_changed $masters_before
 
 # ---------------------------------------------------------------- reroute
