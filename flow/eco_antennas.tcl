@@ -19,21 +19,47 @@ repair_routed_antennas $report_dir/antenna_eco.rpt $report_dir/eco_route_drc.rpt
 # ---------------------------------------------------------------- nets left with markers
 # The later stages reroute only the nets that they change, so a short that
 # the detailed router leaves here would reach the GDS. The signal nets named
-# in its markers are routed afresh, at most twice.
+# in its markers are routed afresh, at most twice. Where a marker touches a
+# supply pin, its box is closed to the router on its layer for that route,
+# since the router otherwise lays the same via again.
+set tech [ord::get_db_tech]
 set attempt 0
 while {[router_markers eco_antennas $report_dir/eco_route_drc.rpt] > 0 && $attempt < 2} {
   set drc [open $report_dir/eco_route_drc.rpt]
-  set names [lsort -unique [regexp -all -inline -line {net:[^ \t]+} [read $drc]]]
+  set text [read $drc]
   close $drc
+  set names {}
+  set closed {}
+  foreach {-> sources x1 y1 x2 y2 layer} [regexp -all -inline \
+      {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
+    set supply 0
+    foreach source $sources {
+      if {![string match net:* $source]} continue
+      set net [$block findNet [string range $source 4 end]]
+      if {$net eq "NULL"} continue
+      if {[$net getSigType] in {POWER GROUND}} {
+        set supply 1
+      } else {
+        lappend names [$net getName]
+      }
+    }
+    if {$supply && [$tech findLayer $layer] ne "NULL"} {
+      lappend closed [odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
+    }
+  }
   set rerouted 0
-  foreach name $names {
-    set net [$block findNet [string range $name 4 end]]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
-  puts "eco_antennas: $rerouted nets with router markers routed afresh"
+  puts "eco_antennas: $rerouted nets with router markers routed afresh, [llength $closed] boxes closed"
   route_detail $report_dir/eco_route_drc.rpt
+  foreach obstruction $closed {
+    odb::dbObstruction_destroy $obstruction
+  }
   repair_routed_antennas $report_dir/antenna_eco.rpt $report_dir/eco_route_drc.rpt
   incr attempt
 }

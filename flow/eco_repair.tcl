@@ -78,6 +78,18 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal $signal_layers -clock $signal_layers
 pin_access
 source $::env(FLOW_DIR)/route_layers.tcl
+
+# The routes saved with the database miss the diodes that the antenna stage
+# added, and the resizer stops on such a net (RSZ-0074). The nets of the
+# antenna repair's diodes are therefore routed afresh, globally here and in
+# detail with the changed nets.
+set antenna_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ANTENNA_* [$inst getName]]} {
+    lappend antenna_nets [[[$inst findITerm A] getNet] getName]
+  }
+}
+destroy_wires ${round}_antenna_nets [lsort -unique $antenna_nets]
 set overflow [route_checked ${round}_base]
 
 # Nets that the repair changes lose their extracted parasitics, and without
