@@ -78,26 +78,16 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal $signal_layers -clock $signal_layers
 pin_access
 source $::env(FLOW_DIR)/route_layers.tcl
-
-# The routes saved with the database miss the diodes that the antenna stage
-# added, and the resizer stops on such a net (RSZ-0074). The nets of the
-# antenna repair's diodes are therefore routed afresh, globally here and in
-# detail with the changed nets.
-set antenna_nets {}
-foreach inst [$block getInsts] {
-  if {[string match ANTENNA_* [$inst getName]]} {
-    lappend antenna_nets [[[$inst findITerm A] getNet] getName]
-  }
-}
-destroy_wires ${round}_antenna_nets [lsort -unique $antenna_nets]
 set overflow [route_checked ${round}_base]
 
 # Nets that the repair changes lose their extracted parasitics, and without
 # an estimate they counted no wire at all: run 21's repair saw +0.001 ns and
-# its extraction -0.879 ns. Changed nets take the global-route estimate, and
-# every other net keeps its extracted values.
+# its extraction -0.879 ns. Changed nets take the placement estimate, and
+# every other net keeps its extracted values. The global routes saved with
+# the database miss the pins that the stages before this one added or moved,
+# and an estimate from them stopped the resizer (RSZ-0074).
 refresh_diode_routes ${round}_diodes
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 read_spef -corner slow $::env(SCRATCH_DIR)/${extraction}_slow.spef
 read_spef -corner fast $::env(SCRATCH_DIR)/${extraction}_fast.spef
 
