@@ -12,24 +12,21 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)
 
-# ---------------------------------------------------------------- antennas
-source $::env(FLOW_DIR)/route_detail.tcl
-repair_routed_antennas $report_dir/antenna_eco.rpt $report_dir/eco_route_drc.rpt
-
 # ---------------------------------------------------------------- nets left with markers
 # The later stages reroute only the nets that they change, so a short that
-# the detailed router leaves here would reach the GDS. The signal nets named
-# in its markers are routed afresh, at most twice. Where a marker touches a
-# supply pin, its box is closed to the router on its layer for that route,
-# since the router otherwise lays the same via again.
+# the last detailed route left would reach the GDS. The signal nets named in
+# its markers are routed afresh. Where a marker touches a supply pin, its box
+# is closed to the router on its layer for that route, since the router
+# otherwise lays the same via again. The router reads the obstructions only
+# in its first run of a session, so this route comes first.
+source $::env(FLOW_DIR)/route_detail.tcl
 set tech [ord::get_db_tech]
-set attempt 0
-while {[router_markers eco_antennas $report_dir/eco_route_drc.rpt] > 0 && $attempt < 2} {
+set names {}
+set closed {}
+if {[file exists $report_dir/eco_route_drc.rpt]} {
   set drc [open $report_dir/eco_route_drc.rpt]
   set text [read $drc]
   close $drc
-  set names {}
-  set closed {}
   foreach {-> sources x1 y1 x2 y2 layer} [regexp -all -inline \
       {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
     set supply 0
@@ -48,20 +45,24 @@ while {[router_markers eco_antennas $report_dir/eco_route_drc.rpt] > 0 && $attem
         [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
     }
   }
-  set rerouted 0
-  foreach name [lsort -unique $names] {
-    set net [$block findNet $name]
-    if {[$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-  puts "eco_antennas: $rerouted nets with router markers routed afresh, [llength $closed] boxes closed"
-  route_detail $report_dir/eco_route_drc.rpt
-  foreach obstruction $closed {
-    odb::dbObstruction_destroy $obstruction
-  }
-  repair_routed_antennas $report_dir/antenna_eco.rpt $report_dir/eco_route_drc.rpt
-  incr attempt
 }
+set rerouted 0
+foreach name [lsort -unique $names] {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+puts "eco_antennas: $rerouted nets with router markers routed afresh, [llength $closed] boxes closed"
+if {$rerouted > 0} {
+  route_detail $report_dir/eco_route_drc.rpt
+}
+foreach obstruction $closed {
+  odb::dbObstruction_destroy $obstruction
+}
+
+# ---------------------------------------------------------------- antennas
+repair_routed_antennas $report_dir/antenna_eco.rpt $report_dir/eco_route_drc.rpt
+router_markers eco_antennas $report_dir/eco_route_drc.rpt
 
 write_and_extract eco after
