@@ -40,6 +40,21 @@ set extraction [expr {[info exists ::env(ROUND_SPEF)] ? $::env(ROUND_SPEF) : "af
 read_spef -corner slow $::env(SCRATCH_DIR)/${extraction}_slow.spef
 read_spef -corner fast $::env(SCRATCH_DIR)/${extraction}_fast.spef
 report_slack $round before
+
+# SRAM inputs over 0.54 ns of slew on this extraction. The repair sees the
+# nets that it changes only through their estimates, which can put a long
+# net under the limit that the extraction puts it over.
+set slow_inputs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [string match *_CLK $name]} continue
+    if {[get_property [sta::find_pin [$inst getName]/$name] slew_max] > 0.54} {
+      lappend slow_inputs [$inst getName]/$name
+    }
+  }
+}
 set early {}
 if {$skew} {
   set early [launch_candidates $round 0.05 0.06]
@@ -106,8 +121,9 @@ repair_routed
 # The SRAMs' inputs take at most 0.6 ns of slew at the slow corner, which
 # repair_design leaves to drive-1 gates that have no larger size (run 23:
 # A_ADDR[0] of hunt bank 2 at 0.64 ns behind an xor2_1, B_BM[30] of hunt
-# bank 1 at 0.63 ns behind a nand4_1). An input over 0.54 ns gets a buffer
-# beside its pin.
+# bank 1 at 0.63 ns behind a nand4_1). An input over 0.54 ns, on the
+# estimates or on the extraction that the stage read, gets a buffer beside
+# its pin.
 set index 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -115,7 +131,7 @@ foreach inst [$block getInsts] {
     set name [[$iterm getMTerm] getName]
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [string match *_CLK $name]} continue
     set pin [sta::find_pin [$inst getName]/$name]
-    if {[get_property $pin slew_max] <= 0.54} continue
+    if {[get_property $pin slew_max] <= 0.54 && [$inst getName]/$name ni $slow_inputs} continue
     set box [$iterm getBBox]
     set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
                        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
