@@ -131,7 +131,7 @@ foreach inst [$block getInsts] {
     set name [[$iterm getMTerm] getName]
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [string match *_CLK $name]} continue
     set pin [sta::find_pin [$inst getName]/$name]
-    if {[get_property $pin slew_max] <= 0.54 && [$inst getName]/$name ni $slow_inputs} continue
+    if {[get_property $pin slew_max] <= 0.54 && "[$inst getName]/$name" ni $slow_inputs} continue
     set box [$iterm getBBox]
     set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
                        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
