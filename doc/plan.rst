@@ -926,10 +926,15 @@ reads the extraction of the stage before it, because an extraction in the
 session that later routes drops the router's patches. Each round repairs
 slew and capacitance with a 10% margin, then setup with a margin of 0.05 ns,
 then hold with a margin of 0.06 ns, the movements measured from estimate to
-extraction in run 26. Nets that a repair changes take the global-route
-estimate, after the nets of the last antenna round's diodes are routed again
-globally. The second round runs only for a miss of the Liberty's limits or
-of slack.
+extraction in run 26. In the first round, nets that a repair changes take
+the global-route estimate, after the nets of the last antenna round's diodes
+are routed again globally. The second round runs only for a miss of the
+Liberty's limits or of slack. It estimates the nets that it changes from the
+placement, because the global routes saved with the database miss pins that
+the first round and the antenna stage added or moved, and the resizer stops
+on such a net (RSZ-0074). A placement estimate can put a long net under a
+limit that its extraction exceeds, so the second round also buffers beside
+its pin every SRAM input that the extraction it reads puts over 0.54 ns.
 A round then reroutes only the nets that it changed. The detailed router
 reads the other wires back, except where a path turns into a point that
 carries a wire extension: its reader then joins the points on either side of
@@ -937,6 +942,42 @@ the turn into one diagonal segment and stops (DRT-1010). The rounds search
 every wire for that encoding and reroute the nets that hold it, and
 ``tests/unreadable_wires_test.tcl`` shows the search finding such a wire.
 Each round is judged on the extraction taken after its reroute.
+
+The stage after the first ECO round first routes afresh every signal net
+that the last route's markers name, and then repairs antennas. Where a
+marker touches a supply pin, its box is closed to the router on its layer
+for that route, because the router otherwise lays the same via again. The
+router reads such obstructions only in its first run of a session, so this
+route comes before the antenna repair's.
+
+9.9 Antennas
+------------
+
+The technology LEF limits the cumulative ratio of metal to gate area on a
+net to 200 until the net reaches a diffusion, and a driver or diode counts
+only from the metal layer that joins it. The SRAMs' LEFs give each input's
+gate area and its own ratio inside the macro, up to 82 at ``A_ADDR[7]`` of
+the two-port macros, but ``check_antennas`` counts neither the wire nor the
+gates inside a macro. An SRAM input whose route reaches its driver only on
+Metal5 can therefore pass the flow and the sign-off check and still break the
+limit in the GDS.
+
+Every SRAM input that logic drives therefore has an ``sg13g2_antennanp``
+diode within 40 um of its pin, and every gate input that an SRAM output
+drives has one within 40 um of that input. The tied inputs have their tie
+cells within the same distance, and their diffusion protects them. The
+diodes go in at global routing, after the last timing repair, so that a
+buffer inserted by that repair cannot move a pin away from its diode. Every
+later stage that repairs the routed database gives a pin that a buffer moved
+to a new net a diode of its own before the changed cells are legalized.
+The pin-side keep-out of 10 um places most diodes 10 to 25 um from their
+pins.
+
+The other nets are repaired by the router's own antenna repair, with a
+margin of 30% on the global routes and without margin after each detailed
+route. Each level's GDS is checked with a copy of the kit's antenna deck that
+counts a driver or diode only from the metal that joins it and reads the
+SRAMs' own wire and gates (section 12).
 
 10. Timing budgets
 ==================
@@ -1127,6 +1168,17 @@ The project's floorplan check holds the placed design to the figures of
 section 9 (utilization, core and die ratio, margins, halos, macro
 orientations, facing pairs and channel heights, pin edges and layers,
 routing layers, scan chains) and to the 8% share of section 11. With one level there is no flat-timing script.
+
+The sign-off command checks antennas on the routed database by the LEF's
+rules, so it sees an SRAM only through its LEF. The project's antenna check
+therefore runs the kit's antenna deck on each level's GDS, with three
+changes made to a copy at run time: the diode flag is dropped, and each
+layer's ratio counts as zero once the net up to that layer reaches a
+diffusion. A driver or diode then protects a gate only from the metal that
+joins it, as the technology LEF's rules count it. The sign-off command's
+notes on this deck let a ratio of up to 220 stand against the limit of 200,
+so a net fails the check where its ratio is more than 10% over the rule's
+limit, and the nets within that margin are listed.
 
 13. Release 1.1: interval interrupt by functional ECO
 =====================================================

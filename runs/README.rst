@@ -212,6 +212,10 @@ margins (runs/41_clean_build.rst).
 - 41_clean_build.rst: the four levels built again from one clean checkout,
   the three released levels passing, and the power ECO's rounds and clock
   tree check failing.
+- 42_gds_antennas.rst: the antenna check on the GDS, failing on an SRAM
+  address net of commit 44b022e at 260.6 against 200 on Metal4.
+- 43_sram_diodes.rst: diodes beside the SRAM pins, and the three faults of
+  the frozen routing stages that the build with them met.
 
 The picture layout.png shows the routed layout of level ``pfm_power`` of
 run 38's last trial from its GDS, drawn by ``make layout_image``.

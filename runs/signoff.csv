@@ -1,20 +1,20 @@
 name,figure,value
 pfm,bench_latency_cycles,6
 pfm,bench_throughput_mbps,3760.28
-pfm,cell_area_um2,572124
+pfm,cell_area_um2,577968
 pfm,core_area_um2,2.63583e+06
 pfm,die_area_um2,2.75315e+06
 pfm,die_aspect,1.39991
 pfm,excepted_endpoints,6296
 pfm,exceptions,17
-pfm,hold_slack_ns,0.043772
+pfm,hold_slack_ns,0.052112
 pfm,max_delays_ns,64.51
 pfm,period_ns,8.51
-pfm,power_mw,74.7406
-pfm,setup_slack_ns,0.047773
+pfm,power_mw,74.7981
+pfm,setup_slack_ns,0.051648
 pfm,synth_cells,26821
 pfm,timed_endpoints,20905
-pfm,wire_length_um,2.57975e+06
+pfm,wire_length_um,2.5863e+06
 pfm_eco,bench_latency_cycles,6
 pfm_eco,bench_throughput_mbps,3760.28
 pfm_eco,cell_area_um2,574542
