@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : four-state and scan shift simulations of the netlist
+# checks.mk : four-state, scan shift and GDS antenna checks
 # ============================================================================
 
 CHECKS          ?= $(BUILD)/checks

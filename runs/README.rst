@@ -87,6 +87,8 @@ Run    Stage reached        WNS (ns)      TNS (ns)       Hold (ns)   Overflow  D
 41e    ECO sign-off         +0.083        0              +0.054      0         0       1,652,279
 41i    interval sign-off    +0.059        0              +0.055      0         0       1,652,716
 41p    power sign-off       +0.016        0              +0.055      0         0       1,620,294
+42     GDS, flow's reading  +0.038        0              +0.045      0         0       1,649,864
+43     sign-off             +0.052        0              +0.052      0         0       1,655,730
 =====  ===================  ============  =============  ==========  ========  ======  ===============
 
 DRC is not counted before routing. Run 25 is the clean rebuild of run 24's flow
@@ -126,7 +128,12 @@ and false locks on the reference model and ran no stage of the flow
 checkout of the same sources on a replaced machine: rows 41, 41e and 41i
 passed sign-off and their own checks, and row 41p passed sign-off but not
 its own clock tree check, after repair rounds that did not reach the exit
-margins (runs/41_clean_build.rst).
+margins (runs/41_clean_build.rst). Run 42 built level ``pfm`` of commit 44b022e to its GDS, and its row
+gives the flow's extraction after the second repair round; the antenna check
+on its GDS failed (runs/42_gds_antennas.rst). Run 43 built the levels with
+the SRAM diodes, and its row gives level ``pfm``'s sign-off; its release B
+ECO had not reached sign-off when the record was written
+(runs/43_sram_diodes.rst).
 
 2. Records
 ==========

@@ -36,6 +36,18 @@ machine (runs/41_clean_build.rst). It gave SIGNOFF PASS with every own check pas
 first timing ECO stage as two clean builds can, and no SRAM output over its load. Its `pfm_power` gave SIGNOFF PASS at
 67.25 mW with +0.016 ns of setup, but its repair rounds did not reach the exit margins and its clock tree check failed
 (clk mean -0.032 ns, four leads of two hunt macros +0.020 to +0.023 ns at the slow corner). Its figures were not recorded.
+The layouts of these builds were not checked for antennas on the GDS. Sign-off's antenna check counts neither the wire
+nor the gates inside a macro, and the project's antenna check on the GDS (`make
+gds_antennas`, doc/plan.rst section 12) found `u_context_bank0.u_macro/A_ADDR[5]` at 260.6 against 200 on Metal4 in
+`pfm` of a clean build of commit 44b022e, whose stages are those of release 1.1.1 (run 42, runs/42_gds_antennas.rst).
+The flow now puts a diode beside every SRAM input that logic drives and beside every gate that an SRAM output drives
+(section 9.9). Run 43 built the levels with them from a clean clone of commit 50b2ddf, brought to commit 5da01d5 as
+three faults of the frozen routing stages were fixed during the run (runs/43_sram_diodes.rst). Its `pfm` gave SIGNOFF
+PASS (29 checks) with +0.052 ns of setup and +0.052 ns of hold, 74.80 mW and 36,353 placed cells, and passed every own
+check, the antenna check on the GDS among them (one net at 200.1 against 200, within the 220 that may stand); its
+figures are recorded in runs/signoff.csv. Its release B ECO was in its third repair round (setup -0.001 ns, then
++0.036 ns after two rounds) when these records were written, so run 43 gives no result for `pfm_eco` or
+`pfm_interval`, and `pfm_power` was not built in it.
 Sign-off reads the kit's own cell Liberty and SRAM views for `pfm`, and release B's cell Liberty and extraction rules, written
 by scripts/release_b.py, for the other three.
 
@@ -58,6 +70,7 @@ by scripts/release_b.py, for the other three.
 | Macros, pins and outline moved by the ECO | none | | none: 9 macros, 216 ports, die and core as frozen (scripts/frozen_geometry.py, sign-off `frozen`) | none against `pfm_eco`, by the same checks |
 | Logic | | equal to its synthesis (sign-off `equiv`) | the frozen synthesis (sign-off `equiv`) | the patched RTL's synthesis (sign-off `equiv`) |
 | UPDATE loop slack at placement | at least +0.2 ns (plan) | -0.079 ns | | |
+| Antenna ratio in the GDS, SRAM wire and gates included (own check) | at most 200 (220 may stand) | 260.6 on Metal4 (run 42, the same stages); 200.1 with the SRAM diodes (run 43) | not measured | not measured |
 | Sign-off, `make signoff` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
 | Sign-off, `--release` | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
 | Own checks | pass | floorplan, clock gates, scan shift, four-state: pass | the same, and the changed share, withdrawn cells, macros, pins and outline: pass | the same against `pfm_eco`, scan shift by the ECO's own chain report: pass |
@@ -86,6 +99,13 @@ sorted by scripts/power_breakdown.py (mW): run 35 for the released levels, run 3
 | Total | 74.74 | 75.52 | 75.50 | 67.29 | 67.34 |
 
 ## 2. Status
+
+A clean build of release 1.1.1's stages breaks the technology LEF's antenna rule at an SRAM input in its GDS (run
+42), which sign-off did not see. Commit 5da01d5 puts a diode beside every SRAM pin that logic drives and beside every gate that an SRAM
+output drives, and checks each level's GDS for antennas in `make signoff`. Run 43 built the levels with it:
+its `pfm` gave SIGNOFF PASS and passed every own check, the antenna check on the GDS among them, but its release B
+ECO had not reached sign-off when these records were written, and `pfm_interval` and `pfm_power` were not built. No
+`signoff run --release` was run, so nothing replaces the released levels yet.
 
 Release 1.2 is not signed off, and its work is deferred. Its candidate is commit d78eb8d, the power ECO's stages; run 39's `make signoff` of
 the four levels from a clean checkout of it failed `pfm_eco` and `pfm_interval` on one SRAM output's load (64.14 fF,
@@ -119,6 +139,9 @@ their behaviour. The following table gives the builds of this release.
 | Run 41, clean checkout of 170eac3 (same stage inputs), replaced machine | +0.016/+0.055 ns, 3 rule misses | 3 leaves sent back, +0.006 then -0.052 ns, input kept | SIGNOFF PASS, 30 checks, 67.25 mW, +0.016/+0.055 ns | FAIL, clk mean -0.032 ns and four macro leads +0.020 to +0.023 ns |
 
 Closed:
+- The antenna check on the GDS (`make gds_antennas`), which `make signoff` runs at every level beside its other
+  checks: it failed on run 42's `pfm` of commit 44b022e (260.6 against 200 on Metal4 at an SRAM address input) and
+  passed on run 43's `pfm` with the SRAM diodes.
 - The specification (doc/plan.rst, with the functional ECO in section 13 and the power recovery in section 14, and
   the reframe times and false locks measured on the reference model in run 40), the interface with both revisions (doc/interface.rst), the integration notes (doc/integration.rst, with release 1.2's
   views, insertion delays and power in section 11) and the review table with the rows of the closure and ECO review
@@ -140,6 +163,13 @@ Closed:
   resized (tests/clock_tree_report_test.sh), and it failed run 38's last trial on three macro leads.
 
 Open:
+- Antennas of the released levels: a clean build of release 1.1.1's stages breaks the rule at an SRAM input (run 42), and the levels rebuilt
+  with the SRAM diodes in run 43 are not released. `pfm_power` has not been built with them; its stages call the same
+  diode step. The release B and interval ECOs with the diodes have no sign-off result yet.
+- Estimates in the repair rounds: the global routes saved with a database miss pins that the stage before added or
+  moved, and the resizer stops on such a net (RSZ-0074, run 43). The frozen design's second round now estimates its
+  changed nets from the placement and buffers the SRAM inputs that its input extraction puts over 0.54 ns; the
+  release B and interval rounds keep the global-route estimates and were not changed.
 - Release 1.2: run 39, the clean-checkout `make signoff` of the four levels at commit d78eb8d, failed `pfm_eco` and
   `pfm_interval` on `u_context_bank1.u_macro/A_DOUT[29]` at 64.14 fF (at most 64). The release B ECO buffers SRAM
   outputs over 58 fF only in its first stage; its rounds route again without looking at them, and the flow's own
@@ -202,6 +232,7 @@ build/pfm/power/.
 | `make power_checks` | the power ECO's own checks against `pfm_interval`: changed share, withdrawn cells, macros, pins and outline, and the clock tree check (`make clock_tree_check`) in both modes |
 | `make signoff` | the four levels: each one's GDS, views, own checks and whole sign-off run |
 | `make scan_shift`, `make four_state` | gate-level shift through all eight scan chains, and an Icarus run in which no output may be unknown after reset |
+| `make gds_antennas` | the antenna check on a GDS (`GDS_ANTENNA_GDS`, the frozen design's unless set): the kit's antenna deck, copied at run time to count a driver or diode only from the metal that joins it, and its markers read by net (scripts/gds_antennas.py) |
 | `make layout_image` | runs/layout.png from the power ECO's GDS |
 | `make ci` | the test command below |
 | `python3 model/cases.py` | regenerates the model's cases in tests/cases/ |
@@ -222,13 +253,13 @@ The following tools must be on the PATH, with the IHP SG13G2 PDK under `$PDK_ROO
 | Yosys (with read_slang) | synthesis |
 | Verilator | testbench |
 | Icarus Verilog | scan shift and four-state checks |
-| KLayout | GDS and the layout picture |
+| KLayout | GDS, the antenna check on the GDS and the layout picture |
 | GNU make, patch, Python 3 with NumPy | flow, patched copy, checks, model and the wire fit |
 
-Stages run on `THREADS` threads (7 unless set on make's command line), at which runs 26, 27, 31, 33, 34b, 35, 38, 39
-and 41 ran.
+Stages run on `THREADS` threads (7 unless set on make's command line), at which runs 26, 27, 31, 33, 34b, 35, 38, 39,
+41, 42 and 43 ran.
 Two clean builds at that count are identical up to the detailed route and part in the first timing ECO round
-(runs/34_eco_exit_rule.rst, section 6). `make -j3 -k signoff` took 146 minutes for three levels in run 35, and 224 and 198 minutes for four in runs 39 and 41. Icarus 13 cannot compile the RTL's SystemVerilog, so the four-state check
+(runs/34_eco_exit_rule.rst, section 6). `make -j3 -k signoff` took 146 minutes for three levels in run 35, and 224 and 198 minutes for four in runs 39 and 41. The antenna check on a level's GDS takes about 14 minutes. Icarus 13 cannot compile the RTL's SystemVerilog, so the four-state check
 simulates the routed netlist with cell models taken from the Liberty.
 
 ## 5. Testing
