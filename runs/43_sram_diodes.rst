@@ -12,7 +12,7 @@ that an SRAM output drives (runs/42_gds_antennas.rst, doc/plan.rst section
 
     make -j3 -k signoff SIGNOFF_FLAGS=--record
 
-at the default 7 threads, from 02:01. The frozen design's routing stages then
+at the default 7 threads, from 02:01 to 07:20. The frozen design's routing stages then
 met three faults in turn, each fixed in the flow and the clone brought to
 the fixed commit, and make was started again in the same build folder, where
 the stages before the changed one kept their results (section 3). From the
@@ -22,8 +22,9 @@ restart at commit 86c478c, make was given the three released levels only::
 
 so level ``pfm_power`` was not built in this run. Level ``pfm`` gave SIGNOFF
 PASS and passed every own check, the antenna check on its GDS among them.
-The release B ECO was in its third repair round when this record was
-written, so the run gives no result for ``pfm_eco`` or ``pfm_interval``.
+The release B ECO stopped in its third repair round on one overflowing
+global-route edge, so the run gives no result for ``pfm_eco`` or
+``pfm_interval``.
 
 2. Diodes
 =========
@@ -128,11 +129,23 @@ moved, and its rounds read::
     eco_rounds: eco_round_1 setup +0.004 -> -0.001 ns, hold +0.040 -> +0.070 ns, slew misses 0, capacitance misses 0
     eco_rounds: eco_round_2 setup -0.001 -> +0.036 ns, hold +0.070 -> +0.070 ns, slew misses 0, capacitance misses 0
 
+The second round ended 0.004 ns short of the exit margin, and the third
+stopped after its repair (three diodes added for moved pins, 6 cells in
+all), when the incremental global route of its changed nets left one
+overflowing edge on Metal2::
+
+    global_route: eco_round_3 overflow 1
+    Error: eco_round.tcl, 110 global_route: eco_round_3 leaves 1 overflowing edges
+
+The rounds stop on any overflow before detailed routing, while the frozen
+global route stage falls back to a full global route. The rounds were not
+changed in this run.
+
 5. Not checked
 ==============
 
 The release B, interval and power levels have no sign-off or antenna result
-from this run. The frozen design's stages before the routing stages ran once,
+from this run; make ended with status 2 at 07:20. The frozen design's stages before the routing stages ran once,
 from the clean clone; the stages from ``eco_antennas`` or ``eco_repair`` on
 ran again after each fix, in the same build folder, so the build is not one uninterrupted
 ``make`` from a clean checkout. The scratch sessions named in section 3 ran

@@ -132,7 +132,7 @@ margins (runs/41_clean_build.rst). Run 42 built level ``pfm`` of commit 44b022e 
 gives the flow's extraction after the second repair round; the antenna check
 on its GDS failed (runs/42_gds_antennas.rst). Run 43 built the levels with
 the SRAM diodes, and its row gives level ``pfm``'s sign-off; its release B
-ECO had not reached sign-off when the record was written
+ECO stopped in its third repair round on one overflowing global-route edge
 (runs/43_sram_diodes.rst).
 
 2. Records

@@ -45,9 +45,10 @@ The flow now puts a diode beside every SRAM input that logic drives and beside e
 three faults of the frozen routing stages were fixed during the run (runs/43_sram_diodes.rst). Its `pfm` gave SIGNOFF
 PASS (29 checks) with +0.052 ns of setup and +0.052 ns of hold, 74.80 mW and 36,353 placed cells, and passed every own
 check, the antenna check on the GDS among them (one net at 200.1 against 200, within the 220 that may stand); its
-figures are recorded in runs/signoff.csv. Its release B ECO was in its third repair round (setup -0.001 ns, then
-+0.036 ns after two rounds) when these records were written, so run 43 gives no result for `pfm_eco` or
-`pfm_interval`, and `pfm_power` was not built in it.
+figures are recorded in runs/signoff.csv. Its release B ECO stopped in its third repair round (setup -0.001 ns, then
++0.036 ns after two rounds): the incremental global route of that round's changed nets left one overflowing Metal2
+edge, on which a round stops. Run 43 therefore gives no result for `pfm_eco` or `pfm_interval`, and `pfm_power` was
+not built in it.
 Sign-off reads the kit's own cell Liberty and SRAM views for `pfm`, and release B's cell Liberty and extraction rules, written
 by scripts/release_b.py, for the other three.
 
@@ -104,7 +105,8 @@ A clean build of release 1.1.1's stages breaks the technology LEF's antenna rule
 42), which sign-off did not see. Commit 5da01d5 puts a diode beside every SRAM pin that logic drives and beside every gate that an SRAM
 output drives, and checks each level's GDS for antennas in `make signoff`. Run 43 built the levels with it:
 its `pfm` gave SIGNOFF PASS and passed every own check, the antenna check on the GDS among them, but its release B
-ECO had not reached sign-off when these records were written, and `pfm_interval` and `pfm_power` were not built. No
+ECO stopped in its third round on one overflowing global-route edge, and `pfm_interval` and `pfm_power` were not
+built. No
 `signoff run --release` was run, so nothing replaces the released levels yet.
 
 Release 1.2 is not signed off, and its work is deferred. Its candidate is commit d78eb8d, the power ECO's stages; run 39's `make signoff` of
@@ -165,7 +167,9 @@ Closed:
 Open:
 - Antennas of the released levels: a clean build of release 1.1.1's stages breaks the rule at an SRAM input (run 42), and the levels rebuilt
   with the SRAM diodes in run 43 are not released. `pfm_power` has not been built with them; its stages call the same
-  diode step. The release B and interval ECOs with the diodes have no sign-off result yet.
+  diode step. The release B and interval ECOs with the diodes have no sign-off result yet: run 43's release B ECO
+  stopped in its third repair round, whose incremental global route left one overflowing Metal2 edge. The rounds
+  stop on any overflow, while the frozen global route stage falls back to a full route; the rounds were not changed.
 - Estimates in the repair rounds: the global routes saved with a database miss pins that the stage before added or
   moved, and the resizer stops on such a net (RSZ-0074, run 43). The frozen design's second round now estimates its
   changed nets from the placement and buffers the SRAM inputs that its input extraction puts over 0.54 ns; the
